@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 110.808 x 137.97 um, 55% utilization with the range revision's logic
+[[goal]]
+figure = "die_area_um2"
+max = 15290

@@ -68,3 +68,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 15
+
+# outline fixed at RTL freeze: 478.872 x 319.14 um, from the lane outline, 11.88 um channels and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 152830
