@@ -26,7 +26,7 @@ module lane_result
 
   // sizes
   localparam int FIFO_DEPTH = 8;
-  localparam int PARK_DEPTH = 4;
+  localparam int PARK_DEPTH = 2;
   localparam int HOLD_FREE = 3;
   localparam int MIDDLE_W = 46;
   localparam int PREFIX_LEVELS = $clog2(MIDDLE_W);

@@ -1,5 +1,5 @@
 module lane_result_park #(
-  parameter int DEPTH = 4,
+  parameter int DEPTH = 2,
   parameter int WIDTH = 8,
   localparam int COUNT_W = $clog2(DEPTH + 1)
 ) (

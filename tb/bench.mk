@@ -4,17 +4,18 @@ BENCH_DIR := build/sim
 BENCH_RUNS ?= workload backpressure:1 backpressure:2 queries boundaries limits stalls peers overflow reset mixed:3
 BENCH_RTL ?= rtl/wfe_pkg.sv $(sort $(filter-out rtl/wfe_pkg.sv,$(wildcard rtl/*.sv))) macros/fakeregfile_128x64.sv \
              tb/cells/ICGx2_ASAP7_75t_L.sv
-BENCH_TB := tb/wfe_tb_ready.sv tb/wfe_tb_sink.sv tb/wfe_tb.sv
+BENCH_TB := tb/wfe_tb_ready.sv tb/wfe_tb_sink.sv tb/wfe_tb.sv tb/wfe_park_bound.sv
+BENCH_DEFINES ?=
 BENCH_PERIOD_NS ?= 1.0
 BENCH_RANDOM_STARTS ?= 1 2 3
-DEQUE_DEPTH ?= 8
+DEQUE_DEPTH ?= 11
 
 # a run is NAME or NAME:SEED; the verdict is the last line before the simulator's own closing lines
 bench_plusargs = +test=$$(echo $$run | cut -d: -f1) $$(echo $$run | cut -s -d: -f2 | sed 's/^/+seed=/')
 bench_verdict = $$(grep -v '^- ' $(1) | tail -n 1 || true)
 bench_judge = printf '%-28s %8s  %s\n' "$(1)" "$(2)" "$$verdict"; [ "$$verdict" = "BENCH PASS" ] || failed=1
 
-.PHONY: cases sim sim-four-state FORCE
+.PHONY: cases sim sim-four-state sim-park-bound-fault FORCE
 
 FORCE:
 
@@ -28,7 +29,7 @@ $(BENCH_DIR)/files.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BENCH_DIR)/obj/wfe_tb: $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_TB)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module wfe_tb -Irtl -j 4 \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module wfe_tb -Irtl -j 4 $(BENCH_DEFINES) \
 	  -Mdir $(BENCH_DIR)/obj -o wfe_tb -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -57,3 +58,12 @@ sim-four-state: $(BENCH_DIR)/files.f
 	  verdict="$(call bench_verdict,$$log)"; \
 	  $(call bench_judge,reset from random start $$start); \
 	done; exit $$failed
+
+# the parking queue's bound, seen to fail: with a bound of one beat the stall runs must trip the assertion
+sim-park-bound-fault:
+	@$(MAKE) --no-print-directory sim BENCH_DIR=build/sim-park-fault BENCH_DEFINES=+define+PARK_BOUND=1 \
+	  BENCH_RUNS="stalls backpressure:1" > build/sim-park-fault.log 2>&1 \
+	  && { echo "the parking queue's bound held at one beat: the check cannot see an overflow"; exit 1; } \
+	  || true
+	@grep -q 'past its bound of 1' build/sim-park-fault/*.log \
+	  && echo "the parking queue's bound fails at one beat, as it must"
