@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 
 ROWS = 4
 LANES = 8
-DEQUE_DEPTH = 8
+DEQUE_DEPTH = 11
 MAX_PRECEDING_SUM = 499
 
 FN_SUM = 0

@@ -1,7 +1,7 @@
 module wfe_lane
   import wfe_pkg::*;
 #(
-  parameter int DEQUE_DEPTH = 8
+  parameter int DEQUE_DEPTH = 11
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
