@@ -37,7 +37,10 @@ foreach {orientation offset first} [list R0 $strap_start GROUND MY $strap_end PO
     -voltage_domains CORE -halo 0
   add_pdn_stripe -grid frame_buffer_$orientation -layer M5 -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset [format %.3f $offset] -number_of_straps $strap_count -starts_with $first
-  add_pdn_connect -grid frame_buffer_$orientation -layers {M4 M5}
+  # The wide rule's two-cut via lands 96 nm of M4 on a rail, an even multiple of M4's width that the
+  # deck rejects wherever the macro's own pin is not drawn, as in the top's GDS. One row of three square
+  # cuts lands 24 nm.
+  add_pdn_connect -grid frame_buffer_$orientation -layers {M4 M5} -dont_use_vias M5_M4widePWR0p864 -max_rows 1
   add_pdn_connect -grid frame_buffer_$orientation -layers {M5 M6}
 }
 
