@@ -42,12 +42,128 @@ proc keep_lvt {names} {
 }
 keep_lvt $clock_muxes
 
+# lanes' clock pins off the tree
+# With the lanes' pins among its sinks, the tree spans the whole die and reaches the strip's registers through
+# 14 to 16 buffers, since every register must wait for the lanes' insertion delay. The tree is built for the
+# strip alone, and each lane gets a branch of its own afterwards.
+set block [ord::get_db_block]
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  $pin disconnect
+  lappend lane_pins $pin
+}
+
 # clock tree
-# It starts behind the clock mux at the west edge and takes in the lanes' clock pins, each at the latency that
-# its timing view's insertion delay leaves.
 estimate_parasitics -placement
 build_clock_tree $::env(TOP_CLOCK_BUFFERS) $::env(TOP_CLOCK_ROOT) $::env(TOP_CLOCK_SKEW)
 keep_lvt $clock_muxes
+
+# mean arrival of the registers at each corner
+proc mean_arrivals {clock} {
+  set sums {}
+  set counts {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || [string match ICG* [get_property $inst ref_name]]} continue
+    dict for {scene time} [pin_arrivals $pin $clock] {
+      dict incr counts $scene
+      dict set sums $scene [expr {([dict exists $sums $scene] ? [dict get $sums $scene] : 0.0) + $time}]
+    }
+  }
+  return [dict map {scene sum} $sums { expr {$sum / [dict get $counts $scene]} }]
+}
+
+# a clock buffer at x, y (microns), fed from net, driving a new net
+proc clock_buffer {master name net x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {round($x * $dbu) - [[$buffer getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+# lane tree
+# The lanes' pins get a tree of their own from the clock mux: a root buffer beside the mux, a buffer at the
+# centre of the west half and at the centre of the strip, then one buffer for each lane at the strip's top edge
+# under its pin. A north lane's buffer drives the wire across the south lane to a repeater in the horizontal
+# channel, which keeps the slew at its pin sharp. The lanes lie up to 420 um east of the mux, so their registers
+# land behind the strip's mean arrival, which costs hold on broadcast paths into the lanes near the centre and
+# gives it to the lanes' results. Each lane's buffer takes the size that brings its registers nearest the set
+# lateness at both corners once its insertion delay is added.
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set strip_y 15.0
+set root_master $::env(TOP_CLOCK_ROOT)
+set mux [$block findInst [lindex $clock_muxes 0]]
+set mux_output [lindex [lmap iterm [$mux getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getNet }] 0]
+lassign [$mux getLocation] mux_x mux_y
+set lane_root [clock_buffer $root_master lane_clkbuf_root $mux_output [expr {$mux_x / double($dbu) + 2}] \
+  [expr {$mux_y / double($dbu)}]]
+set root_net [[$lane_root findITerm Y] getNet]
+set halves {}
+foreach side {west east} at {0.25 0.5} {
+  dict set halves $side [[[clock_buffer $root_master lane_clkbuf_$side $root_net [expr {$die_width * $at}] \
+    $strip_y] findITerm Y] getNet]
+}
+
+# one lane's branch, as the list of its cells
+proc lane_branch {pin master feed x strip_top row_height} {
+  set lane [[$pin getInst] getName]
+  set pin_y [expr {[[$pin getBBox] yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {$pin_y <= $strip_top + 1} {
+    set buffer [clock_buffer $master ${lane}_clkbuf $feed $x [expr {$strip_top - 3 * $row_height}]]
+    $pin connect [[$buffer findITerm Y] getNet]
+    return [list $buffer]
+  }
+  set buffer [clock_buffer $master ${lane}_clkbuf $feed [expr {$x + 3}] [expr {$strip_top - 3 * $row_height}]]
+  set repeater [clock_buffer [lindex $::env(TOP_CLOCK_BUFFERS) 0] ${lane}_clkrep [[$buffer findITerm Y] getNet] \
+    $x [expr {$pin_y - 3 * $row_height}]]
+  $pin connect [[$repeater findITerm Y] getNet]
+  return [list $buffer $repeater]
+}
+
+set means [mean_arrivals clk]
+set insertion [dict create ss [lane_insertion $::env(TOP_LANE_LIB)] ff [lane_insertion $::env(TOP_LANE_FAST_LIB)]]
+set lateness $::env(TOP_CLOCK_LANE_LATENESS)
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set strip_top [tcl::mathfunc::min {*}[lmap pin $lane_pins { expr {[[$pin getBBox] yMin] / double($dbu)} }]]
+foreach pin $lane_pins {
+  set lane [[$pin getInst] getName]
+  set x [expr {[[$pin getBBox] xMin] / double($dbu)}]
+  set feed [dict get $halves [expr {$x < 0.375 * $die_width ? "west" : "east"}]]
+  set best {}
+  foreach master $::env(TOP_CLOCK_LANE_BUFFERS) {
+    set cells [lane_branch $pin $master $feed $x $strip_top $row_height]
+    estimate_parasitics -placement
+    set error 0.0
+    set gaps {}
+    dict for {scene time} [pin_arrivals [get_pins $lane/clk] clk] {
+      set gap [expr {$time + [dict get $insertion $scene] - [dict get $means $scene]}]
+      lappend gaps $scene [format %+.1f $gap]
+      set error [expr {max($error, abs($gap - $lateness))}]
+    }
+    if {![llength $best] || $error < [lindex $best 0]} {
+      set best [list $error $master $gaps]
+    }
+    $pin disconnect
+    foreach cell $cells {
+      set output [[$cell findITerm Y] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+    }
+  }
+  lassign $best error master gaps
+  lane_branch $pin $master $feed $x $strip_top $row_height
+  puts "cts: $lane/clk by $master, from the mean: $gaps ps"
+}
+detailed_placement
 
 # port budgets from the mean arrival of the tree
 set ::clock_tree_built 1

@@ -16,9 +16,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 
-# Inputs are held from the mean clock arrival with derates on a long tree, and the scan chains hop between gated
-# branches, so several thousand ends need hold delay: the kit's delay cells are let in for it, and the cap on
-# hold cells is raised from a fifth of the design.
+# Inputs are held from the mean clock arrival, against which a reference pin earns no credit for the common
+# clock path, and the stages of the strip sit on gated branches of their own, so some 3,000 ends need hold
+# delay: the kit's delay cells are let in for it, and the cap on hold cells is raised from a fifth of the design.
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 60
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]

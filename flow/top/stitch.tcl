@@ -47,36 +47,47 @@ if {[llength $chain_inputs] != $chain_count || [llength $chain_outputs] != $chai
   error "stitch: [llength $chain_inputs] free scan inputs and [llength $chain_outputs] free scan outputs, expected $chain_count"
 }
 
-# scan flops in vertical strips of equal count, west to east
-set flops {}
+# scan flops by clock gate
+# A hop between two gated branches sees their skew and the derates of both branches below the last common
+# buffer, which cost a hold cell on most such hops. The flops are therefore grouped by the net at their clock
+# pin, which is a clock gate's output or the ungated clock, and each group is walked whole, groups from west
+# to east by their centre. The chains are then cut from that one order.
+set groups [dict create]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
-  }
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set clock_net [[$inst findITerm CLK] getNet]
+  dict lappend groups [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}] [list $x $y $inst]
 }
-set flops [lsort -integer -index 0 $flops]
-set flop_count [llength $flops]
+set flop_count [tcl::mathop::+ {*}[lmap {name members} $groups { llength $members }]]
 if {($flop_count + $chain_count - 1) / $chain_count > $::env(SCAN_MAX_LENGTH)} {
   error "stitch: $flop_count flops do not fit $chain_count chains of $::env(SCAN_MAX_LENGTH)"
 }
+set group_order [lsort -real -index 0 [lmap {name members} $groups {
+  list [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])}] $name
+}]]
 
-# Each strip is walked in bands of ten rows, east and west in turn, so that no hop is longer than a band.
+# Each group is walked in bands of ten rows, east and west in turn, so that no hop is longer than a band.
 set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set flops {}
+foreach entry $group_order {
+  set order [lmap member [dict get $groups [lindex $entry 1]] {
+    lassign $member x y inst
+    set row [expr {$y / $band}]
+    list $row [expr {$row % 2 ? -$x : $x}] $inst
+  }]
+  lappend flops {*}[lsort -integer -index 0 [lsort -integer -index 1 $order]]
+}
+
 set start 0
 set report [open $::env(SCAN_REPORT) w]
 puts $report "flops $flop_count"
 puts $report "chains $chain_count"
+puts $report "# [dict size $groups] clock groups"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
-  set strip [lrange $flops $start [expr {$start + $length - 1}]]
+  set order [lrange $flops $start [expr {$start + $length - 1}]]
   incr start $length
-  set order [lmap entry $strip {
-    lassign $entry x y inst
-    set row [expr {$y / $band}]
-    list $row [expr {$row % 2 ? -$x : $x}] $inst
-  }]
-  set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
 
   set input [lindex $chain_inputs $chain]
   set previous [$input getNet]
