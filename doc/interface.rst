@@ -169,7 +169,8 @@ configuration beat, cannot be read, and is 0 after reset.
    * - [47:16]
      - offset
      - Signed 32-bit range offset. Stored in both revisions and used only by
-       the range revision's kind 3 frames.
+       the range revision's kind 3 frames, for which a negative offset with
+       SUM, COUNT, MIN or MAX gives a configuration error.
 
 A configuration beat carries the eight words in the order-key and value fields
 of its slots. Slot r carries the words of lanes 2r and 2r + 1. The word of
@@ -250,8 +251,9 @@ Status bits
        fit in signed 64 bits, or for kinds 0 and 2 when the partition's 73-bit
        running sum has overflowed before (specification, section SUM
        precision). 0 for invalid rows and under a configuration error. The
-       range revision also sets it for the frames in the specification,
-       section Range revision.
+       range revision also sets it for kind 3 frames that reach past the
+       frame buffer or, with MIN or MAX, hold more than DEQUE_DEPTH rows
+       (specification, section Range revision).
    * - Configuration error (one per beat)
      - The beat was accepted under a word listed in the specification,
        section Configuration errors. The results and inexact bits of the beat
@@ -298,9 +300,13 @@ stages give L = 11, so the result is offered from edge e + 10.
 Under the same conditions ``s_axis_tready`` stays 1 and a beat is accepted at
 every edge at which ``s_axis_tvalid`` is 1.
 
-Results of peer-bounded frames (kind 2 with SUM, COUNT, MIN or MAX) are offered
-only after the beat that closes the last open group of the result beat has
-been accepted, and have no latency bound.
+Results of peer-bounded frames (kind 2, and in the range revision kind 3, with
+SUM, COUNT, MIN or MAX) are offered only after the beat that closes the last
+open group of the result beat has been accepted, and have no latency bound.
+In the range revision a kind 3 beat with these functions holds its lane for
+two cycles or more while its heads are found, so ``s_axis_tready`` can fall
+while such a lane runs. The rate is given in the specification, section Range
+revision, and has no target.
 
 Reset
 =====
@@ -469,6 +475,12 @@ outputs in one register. The lane still takes beats at the edge at which
 of ``stall`` is 1, which is the time that ``hold_req`` is 1, delayed by two
 cycles. The specification, section Flow control, gives the depths.
 
+In the range revision ``hold_req`` has one cause, the lane's input skid of
+three beats. It is 1 in the cycles after an edge after which the skid holds a
+beat, and the conditions above stop the lane's pipeline behind the skid
+instead. The lane still takes beats at the edge at which ``hold_req`` rises
+and at the two edges after it, and the skid and the input register hold them.
+
 The lane offers results from its output register. A result transfers at an
 edge at which ``res_valid`` and ``res_ready`` are both 1, and the output
 register loads the next beat when ``res_valid`` is 0 or ``res_ready`` is 1.
@@ -489,11 +501,34 @@ Where requests meet
        bypass window, so no result depends on this order.
    * - Two frame-buffer reads for one bank in one cycle
      - Never arise. The heads of a kind 1 beat are consecutive rows in four
-       banks. The range revision's head walk reads four consecutive rows, one
-       in each bank.
+       banks. The range revision's head walk reads the keys of four
+       consecutive rows and the running sums of the four rows before them,
+       each set in four banks, however far apart the beat's heads are.
    * - Frame-buffer read during a stall
      - The read enable is 0 and the macro holds its read data, so the stalled
-       beat keeps the value it read.
+       beat keeps the value it read. In the range revision the read enables
+       follow the lane's own enable instead of ``stall``.
+   * - Head walk read and the walking beat's own write (range revision)
+     - Both take place at the edge at which the beat enters stage 7, and the
+       read returns the old words. Window rows of the beat itself take their
+       keys and running sums from the beat's registers.
+   * - Head walk against ``stall`` (range revision)
+     - The walk never stops on ``stall``. It ends within 129 cycles of the
+       beat entering stage 7, whatever the other lanes and the top do.
+   * - Head walk against a full result side (range revision)
+     - The beat keeps its resolved heads and waits in stage 7 until the
+       result side has room. The skid raises ``hold_req``.
+   * - Kind 1 read and kind 3 walk in one cycle (range revision)
+     - Never arise. The read at an edge belongs to the beat that is in stage
+       7 after that edge.
+   * - Beat in the lane input register with the skid full (range revision)
+     - The input register keeps it. No beat arrives then, because the skid
+       fills at one beat per edge from the edge at which ``hold_req`` rose,
+       and the lane's copy of ``stall`` is 1 from the edge at which the skid
+       fills.
+   * - Reset during a head walk (range revision)
+     - The walk is abandoned with its beat. The first valid row after reset
+       starts a partition, so no stale head or window is used.
    * - Configuration beat behind row beats in flight
      - Every row beat keeps the word that was in force when it was accepted.
        The new words apply from the next row beat, with no idle cycle needed.

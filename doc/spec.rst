@@ -47,7 +47,8 @@ are given in the interface specification, section Ingress stream.
    * - order key
      - 32
      - Signed. Compared for equality in the base revision, so the direction of
-       the sort does not matter there.
+       the sort does not matter there. Kind 3 frames of the range revision
+       compare keys by value and need them ascending within a partition.
    * - value
      - 64
      - Signed two's complement, the argument of SUM, MIN and MAX.
@@ -178,7 +179,9 @@ three ranking functions ignore the frame kind and n.
      - s to the last row of r's peer group
    * - 3
      - RANGE BETWEEN offset PRECEDING AND CURRENT ROW
-     - Range revision only. A configuration error in the base revision.
+     - Range revision only. The first row with a key of at least
+       key(r) - offset to the last row of r's peer group (section Range
+       revision). A configuration error in the base revision.
 
 Kind 0 results are the running values of the prefix scan. For kind 1, SUM is
 the running sum at r minus the running sum at the row before the frame head,
@@ -240,6 +243,8 @@ A word has a configuration error in these cases:
 
 - function code 7 to 15,
 - frame kind 3 in the base revision, with any function,
+- frame kind 3 in the range revision with SUM, COUNT, MIN or MAX and a
+  negative offset,
 - kind 1 with SUM or COUNT and n greater than 499, which is a frame of more
   than 500 rows,
 - kind 1 with MIN or MAX and n at least DEQUE_DEPTH, which is a frame of more
@@ -517,7 +522,8 @@ at address (p / 4) mod 128, so the buffer holds the last 512 row positions.
 Each bank holds two macros with one shared write address. The sum macro holds
 S[63:0] of each row. The key macro holds the word below, and has a read
 address of its own, which the base revision drives with the sum macro's
-address.
+address. The range revision's head walk drives it one row ahead of the sum
+macro's (section Range revision).
 
 .. list-table::
    :header-rows: 1
@@ -818,30 +824,302 @@ revision keeps the outlines, pins, macro placement and power grid.
 Range revision
 ==============
 
-The range revision is planned, and its RTL follows the base revision's. It
-adds frame kind 3, RANGE BETWEEN offset PRECEDING AND CURRENT ROW, in which a
-row's head advances by comparing buffered order keys with the row's key minus
-the offset. It adds about 8% to each lane and lands in ``lane_frame``. The
-rules for keys whose difference with the offset leaves the 32-bit range are
-settled with that RTL.
-
-The heads of one beat need not be consecutive, so their reads could meet in
-one bank, and a head can move many rows in one beat. The head therefore walks
-four consecutive rows per cycle, one in each bank, on the key macro's own read
-address, for as many cycles as it needs. The lane raises ``hold_req`` while it
-walks, and a skid of three beats at the lane's input takes the beats still in
-the stall loop. Behind that skid the walk, the buffer reads and the pipeline
-advance on an enable of the lane's own (walk done and room for results), not
-on ``stall``, because a walk stopped by the stall it raised would never end.
-``hold_req`` stays 1 until the skid has room for three beats. RANGE frames have
-no throughput target.
-
-Two cases set a row's inexact bit, and the row's value is then not the
-frame's result. One is a frame that reaches back past the 512 buffered rows.
-The other is a RANGE frame with MIN or MAX that holds more than DEQUE_DEPTH
-rows.
+The range revision adds frame kind 3, RANGE BETWEEN offset PRECEDING AND
+CURRENT ROW. Its RTL follows the base revision's frozen RTL and changes only
+the lane, in ``lane_frame``, ``lane_moving``, ``lane_deque`` and the lane's
+input. A row's frame head is the first row whose order key is at least the
+row's key minus the offset, so the heads of one beat need not be consecutive,
+and a head can move any number of rows from one beat to the next. The lane
+finds the heads with a head walk over the frame buffer, which holds the beat in
+stage 7 for as many cycles as it needs. The pipeline behind a skid at the
+lane's input runs on an enable of the lane's own while the walk holds it.
 
 The lane outline, pins, macro placement, power grid, configuration words,
 result beat layout, status bits and scan ports stay identical, as do the top's
 floorplan and budgets. Every pin and status bit that the range revision uses
 already exists in the base revision.
+
+Kind 3 frames
+-------------
+
+Kind 3 needs the rows of each partition in ascending order of their order
+keys, compared as signed 32-bit numbers as in the base revision. The engine
+does not check the order. A partition whose keys fall anywhere gives
+unspecified results for its query, the engine keeps running, and every head
+walk still ends within the bound of section Head walk.
+
+Row r lies in a partition that starts at row s, has order key k(r), and its
+lane's word has offset d. The threshold of r is t(r) = k(r) - d, computed as a
+33-bit signed number, so that it never wraps. The frame of r holds the rows
+h(r) to e(r), where
+
+- h(r), the head, is the first row q of the partition, s <= q, with
+  k(q) >= t(r),
+- e(r) is the last row of r's peer group.
+
+Because d is never negative, h(r) lies at or before the first row of r's peer
+group. The frame ends where a kind 2 frame ends, at the last peer, which is the
+meaning of CURRENT ROW in a RANGE frame. Every peer of r is therefore in its
+frame, those after r included, and all rows of a peer group have the same
+frame. An offset of 0 gives the peer group itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Word bits
+     - Field
+     - Use under kind 3
+   * - [3:0]
+     - function
+     - As for every kind.
+   * - [5:4]
+     - frame kind
+     - 3.
+   * - [15:6]
+     - n
+     - Ignored.
+   * - [47:16]
+     - offset
+     - d, signed. 0 to 2^31 - 1 with SUM, COUNT, MIN and MAX. A negative d
+       with these functions is a configuration error. The ranking functions
+       ignore it.
+
+Rows have no null. Every row carries a 32-bit key, and the keys -2^31 and
+2^31 - 1 are ordinary values. Thresholds range from -2^32 + 1 (key -2^31 with
+the largest offset) to 2^31 - 1 (key 2^31 - 1 with offset 0). With offset
+2^31 - 1, a row with key -2^31 has threshold -2^32 + 1, so its frame starts at
+the partition start. A 32-bit difference would wrap to +1 there and leave the
+row out of its own frame. The largest offset does not span the whole key
+range. A row with key 2^31 - 1 and offset 2^31 - 1 has threshold 0, so rows
+with negative keys lie outside its frame.
+
+SUM, COUNT, MIN and MAX over kind 3 frames are peer-bounded, like kind 2
+(section Peer-bounded results). Every row of a group takes the result of the
+group's last row, and a result beat leaves when the groups of all its valid
+rows have closed. The ranking functions ignore the frame kind, need no head
+walk and run as in the base revision.
+
+Results and the inexact bit
+---------------------------
+
+A kind 3 result can depend on more rows than the lane holds. The frame buffer
+keeps 512 row positions, and the head walk can compare keys back to 507
+positions before the first row of the beat that it serves (section Head walk).
+The frame of row r reaches past the buffer when
+
+   P(e) - h(r) > 506,
+
+where P(e) is the row position of slot 0 of the beat that holds e(r). Row
+positions count four for every row beat (section Row beats), and within a
+partition they rise by one from row to row. With pos the 0-based position of a
+row in its partition and slot its slot, the rule reads
+pos(e) - slot(e) - pos(h) > 506. A frame that starts at the partition start
+reaches past the buffer by the same rule, although its sum is known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Function
+     - Result
+     - Inexact bit
+   * - SUM
+     - Sum of the values of the frame, modulo 2^64, formed as
+       S[e] - S[h - 1] (or S[e] when h = s) in 73 bits as for kind 1. 0
+       when the frame reaches past the buffer.
+     - Set when the frame reaches past the buffer, or when the exact sum
+       does not fit in signed 64 bits. A frame that stays within the buffer
+       has at most 510 rows, so the 73-bit difference is exact.
+   * - COUNT
+     - e - h + 1. 0 when the frame reaches past the buffer.
+     - Set when the frame reaches past the buffer.
+   * - MIN, MAX
+     - Smallest or largest value, compared as signed, over the rows
+       max(h, e - DEQUE_DEPTH + 1) to e.
+     - Set when the frame holds more than DEQUE_DEPTH rows, that is
+       e - h + 1 > DEQUE_DEPTH. Every frame that reaches past the buffer is
+       among them.
+   * - ROW_NUMBER, RANK, DENSE_RANK
+     - As in section Functions and frames.
+     - 0.
+
+For kind 3 the deque holds the same candidates as for kind 1. These are the
+rows of the last DEQUE_DEPTH - 1 positions before the beat that no later row
+of the partition beats, together with the beat's own rows. The head removes
+the candidates that lie before it. Rows before e - DEQUE_DEPTH + 1 are never
+held, so when the frame is longer, the result covers the last DEQUE_DEPTH rows
+of the frame and the inexact bit marks it. The bit marks the length of the
+frame, not a wrong value. With DEQUE_DEPTH = 8, offset 100, keys 1 to 17 in
+one partition and values 17 down to 1, the row with key k has the frame of
+the rows with keys 1 to k. MAX gives 17 exact for k <= 8, and 25 - k with the
+bit set for k >= 9. MIN gives 18 - k for every k, which is the true minimum,
+with the bit set for k >= 9.
+
+Head walk
+---------
+
+A kind 3 beat with SUM, COUNT, MIN or MAX finds its heads in stage 7. Each
+cycle of the walk compares the four thresholds of the beat with one window of
+four consecutive row positions w to w + 3. The key macros read the rows w to
+w + 3 on their own read address, and the sum macros read the rows w - 1 to
+w + 2, so the running sum S[h - 1] of every head h in the window is read in
+the same cycle. Four consecutive positions lie in four different banks, so no
+two reads meet in one bank, however far apart the heads are. In bank j the
+row read from the four positions starting at a is a + ((j - a) mod 4), at
+address (that row / 4) mod 128. The high bits S[72:64] of row w - 1 lie in the
+key word of row w - 1, which the key macros read with the window before. The
+lane keeps those nine bits in a register, loaded from the key word of row
+w + 3 whenever the walk moves on from window w.
+
+For row k of the beat, the count c(k) is the number of window rows whose key
+is below t(k). A window row after row k counts as not below. A window row of
+the beat itself takes its key and running sum from the beat's registers, since
+the beat's rows are written at the edge at which it enters stage 7 and a read
+at that edge returns the old word. Keys rise within the partition, so the
+rows below a threshold form the start of the window. A row with c(k) < 4 is
+resolved with head w + c(k), and a row with c(k) = 4 is compared again with
+the next window, which starts at w + 4. The row w - 1 is below every
+threshold still compared. In the beat's first window it lies before the head
+of the previous beat's last valid row, or it is the row before the partition
+start, and in a later window it was below in the window before. A head at the
+partition start takes S[s - 1] = 0 and needs no read.
+
+A row in a partition that starts within the beat has its head among the
+beat's own rows and is resolved in the first cycle. The walk therefore serves
+only the rows that continue the partition of the previous beat. The beat's
+first window is the window in which the previous beat's last valid row was
+resolved. When that row belonged to a partition that started within the
+previous beat at position s, the first window starts at s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Cycle in stage 7
+     - Window compared
+     - Window read at the end of the cycle
+   * - 1
+     - w0, read at the edge at which the beat entered stage 7
+     - w0 + 4
+   * - i, from 2 to m + 1
+     - w0 + 4(i - 1)
+     - w0 + 4i
+   * - m + 2
+     - None. The results are formed from registers.
+     - The window in which the last valid row was resolved, which is the
+       next beat's first window.
+
+A beat whose last valid row is resolved in the window w0 + 4m stays in stage 7
+for m + 2 cycles, one cycle for each window and one in which moving SUM and
+COUNT subtract and the deque selects, from registers, and the beat leaves at
+its end. The walk's address register holds the window that the macros read at
+the end of the cycle. It takes w0 + 4 at the edge at which the beat enters
+stage 7 and steps by 4 at the end of every cycle after whose compare a row is
+still unresolved. At the end of the cycle in which the last row is resolved it
+takes the next beat's first window. That is the window of the resolution, or
+the next beat's floor (P + 4) - 507 for this beat's position P, whichever is
+larger. That step is
+the range revision's part of the frame-boundary loop, from the macros' read
+data through the compare to the read address register. The lane enable, in
+turn, comes from registers, because the last cycle of a walk is known one cycle
+ahead. The result cycle is needed because the compare on the read data leaves
+no time for the 73-bit subtraction in the same cycle.
+
+When the beat at position P enters stage 7, the buffer holds the positions
+P - 512 to P - 1, and the beat's own write at that edge replaces P - 512 to
+P - 509. Windows therefore start at P - 507 at the earliest, which keeps the
+sum read of row w - 1 at P - 508 or later. A first window that would start
+earlier starts at P - 507 instead, and for it the row w - 1 is not known to
+be below. A partition that continues into the next beat puts that beat at
+P + 4, so its floor is known when the last row of this beat is resolved. A row
+whose count is 0 in a window that was moved up to its floor has its head at
+P - 507 or before. Because P - 508 is not compared, a head at P - 507 cannot
+be told from an earlier one. The lane therefore treats every head before
+P - 506 as reaching past the buffer, wherever the walk found it, which gives
+the rule of section Results and the inexact bit.
+
+The walk ends at the latest in the window that holds the beat's row 3, since
+later rows count as not below. From a first window at P - 507 or later, that
+is m <= 127, so a beat stays in stage 7 at most 129 cycles, sorted or not. The
+beats of ranking functions and beats under a configuration error do not walk
+and take one cycle, as do all beats of other kinds. Kind 3 beats with SUM,
+COUNT, MIN or MAX take at least two. Where every row's head moves by one row
+(keys that rise by 1 from row to row, with any offset), the last row of each
+beat resolves one window after the first, so such a stream runs at one beat in
+three cycles at best, and the stall loop adds gaps. RANGE frames have no
+throughput target, and the testbench reports the rate that it measures.
+
+The deque of a kind 3 MIN or MAX lane takes a beat's rows at the edge at which
+the beat leaves stage 7, so that the select in the beat's last cycle sees the
+rows before the beat. For every other kind it updates as in the base revision.
+
+Skid and lane enable
+--------------------
+
+The lane input register (stage 4) takes a broadcast beat as in the base
+revision, when ``bc_valid`` is 1 and the lane's copy of ``stall`` was 0. This
+is the only use of ``stall`` in the range revision's lane. Behind the input
+register, a skid of three beats feeds stage 5.
+
+Stages 5 to 9, up to the FIFO's write side, the frame-buffer reads and writes,
+the head walk and the deque advance together on the lane enable, and never on
+``stall``. A walk stopped by the stall that it raised would never end. The
+lane enable is 1 in a cycle when stage 7 holds no kind 3 beat before its last
+cycle, and when the result side has room. The result side has room when none
+of the base revision's conditions for ``hold_req`` holds (three or fewer free
+FIFO entries, a parked beat, or middle beats of a closed group being sent).
+Those conditions now stop stage 9 at once, and reach ``hold_req`` only through
+the skid.
+
+A beat in stage 4 moves to stage 5 at the next edge when the skid is empty and
+the lane enable is 1, and into the skid otherwise. The skid gives its oldest
+beat to stage 5 at every edge at which the lane enable is 1. Stage 4 keeps its
+beat while the skid is full, and no beat arrives then. ``hold_req`` is a
+registered output, 1 in the cycles after an edge after which the skid holds at
+least one beat, so it stays 1 until the skid has room for three beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Storage
+     - Depth
+     - Derivation
+   * - Lane input skid
+     - 3
+     - ``hold_req`` rises at the edge at which a beat first enters the skid.
+       Stage 4 takes beats at that edge and at the two edges after it, so
+       with the lane enable at 0 throughout, the first beat and the next two
+       fill the skid and the third waits in stage 4. After that no beat
+       arrives until ``hold_req`` has fallen.
+
+ROWS frames keep one beat per cycle and the latency of the base revision,
+L = 11. Without backpressure, the lane enable stays 1 for them, the skid stays
+empty, and an empty skid passes a beat from stage 4 to stage 5 at the next
+edge. The limit of 15 stages applies as in section Pipeline and latency.
+
+The frame-buffer read enables follow the lane enable instead of ``stall``. A
+kind 1 beat reads at the edge at which it enters stage 7, and the macro holds
+its data while the beat waits. A kind 3 beat reads at the end of every cycle
+in which it is in stage 7. The read at an edge always belongs to the beat that
+is in stage 7 after that edge, so kind 1 reads and kind 3 walks never meet.
+Write enables are active at the edge at which a beat enters stage 7.
+
+Reset during a head walk
+------------------------
+
+The lane's reset clears stage 4, the skid, the walk and ``hold_req`` in the
+first cycle in which it reaches the lane, like every other valid bit. A walk in
+progress is abandoned with its beat, and a read that it started returns data
+that nothing uses. The walk's address register, the register of high bits and
+the frame buffer keep stale contents, which no result uses, because the first
+valid row after reset starts a partition and its walk begins at its own rows.
+
+The configuration words are 0 after reset, so a kind 3 beat follows a
+configuration beat, and the configuration beat starts a partition at the next
+valid row. A row beat offered in the first cycle in which ``s_axis_tready`` is
+1 after reset is therefore evaluated like any first beat of a partition. The
+minimum length of ``rst_n`` stays 16 cycles (section Reset), because the range
+revision has the base revision's stages and its skid and walk are cleared in
+one cycle.
