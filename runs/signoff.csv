@@ -2,18 +2,18 @@ name,figure,value
 wfe_lane-base,bench_beats_per_cycle,1
 wfe_lane-base,bench_cycles,2368
 wfe_lane-base,bench_latency_cycles,11
-wfe_lane-base,cell_area_um2,5621.96
+wfe_lane-base,cell_area_um2,5438.22
 wfe_lane-base,core_area_um2,15020.7
 wfe_lane-base,die_area_um2,15288.2
 wfe_lane-base,excepted_endpoints,0
 wfe_lane-base,exceptions,2
-wfe_lane-base,hold_slack_ns,0.010402
+wfe_lane-base,hold_slack_ns,0.010851
 wfe_lane-base,period_ns,1
-wfe_lane-base,power_mw,65.8891
-wfe_lane-base,setup_slack_ns,0.097917
-wfe_lane-base,synth_cells,26554
-wfe_lane-base,timed_endpoints,33106
-wfe_lane-base,wire_length_um,258966
+wfe_lane-base,power_mw,66.1176
+wfe_lane-base,setup_slack_ns,0.104708
+wfe_lane-base,synth_cells,26055
+wfe_lane-base,timed_endpoints,31582
+wfe_lane-base,wire_length_um,258149
 wfe_top-base,bench_beats_per_cycle,1
 wfe_top-base,bench_cycles,2368
 wfe_top-base,bench_latency_cycles,11
