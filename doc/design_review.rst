@@ -6,8 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it and
 who read only the requirements and the plan. They worked concrete cases through
 it, recomputed its budgets and reported only faults that they could show. The
 DR findings come from that review. A second review of the fixed plan, with the
-range revision, gave the SR findings. The plan and the specification carry the
-fixes.
+range revision, gave the SR findings. A review of the landed base revision gave
+the LR findings. The plan and the specification carry the fixes.
 
 Testbench runs are named by their plusargs. Every testbench run passes on the
 design as it stands with the testbench and cases of commit 85af295. A run that
@@ -134,7 +134,7 @@ has not been made yet, or has not passed, is marked open.
      - high
      - Configuration error for ROWS frames past 500 rows or past
        DEQUE_DEPTH for MIN and MAX. RANGE status bit not built yet.
-     - ``+test=limits``, n = 499 and 500, n = 7 and 8, and n ignored under
+     - ``+test=limits``, n = 499 and 500, n = 10 and 11, and n ignored under
        kinds 0 and 2
      - passes for ROWS
    * - SR-4
@@ -153,3 +153,44 @@ has not been made yet, or has not passed, is marked open.
        integration notes. No RTL change.
      - ``+test=backpressure``, which holds one stream while the others run
      - passes
+   * - LR-1
+     - The outline fixed at RTL freeze (lane 15,290 um^2, top 152,830 um^2)
+       is not held by any check, so a later layout could grow it.
+     - medium
+     - Die area goals in both locked limits files.
+     - Goals check of both levels' whole sign-off (runs, Closure sign-off)
+     - passes, 15,288 and 152,827 um^2
+   * - LR-2
+     - The locked cell ceilings, twice each level's planned size, were listed
+       as limits that misstate the specification.
+     - low
+     - Rows removed; the specification states the counts as estimates and
+       the README compares them with the synthesized counts.
+     - Size check of both levels' whole sign-off
+     - passes, 26,055 and 16,814 cells
+   * - LR-3
+     - The top's drc finds 6,295 M4.W.3 markers on the frame-buffer macros'
+       supply rails, where the lane's two-cut vias land 96 nm of M4, an even
+       multiple of its width, once the macro's pin is not drawn.
+     - medium
+     - One row of three square cuts with a 24 nm landing inside the rail.
+     - drc and grid checks of both levels' whole sign-off
+     - see runs, Closure sign-off
+   * - LR-4
+     - Entries 2 and 3 of the four-entry parking queue are never used, 574
+       flops and their gates in each lane.
+     - medium
+     - Two entries, from the stall loop's bound, with a bound assertion in
+       the testbench; DEQUE_DEPTH moved to 11 for the cell estimate.
+     - Every testbench run (``make sim``), and ``make sim-park-bound-fault``,
+       which fails with a bound of one
+     - passes
+   * - LR-5
+     - The top carries 10,130 hold delay cells in 16,810 cells, from a tree
+       that waits for the lanes' insertion delay, scan hops between gated
+       branches and lane pins off the registers' branches.
+     - medium
+     - Tree for the strip alone, lanes on a branch of their own set 60 ps
+       behind the strip, chains walked by gated branch.
+     - Run record Top hold repair and the top's whole sign-off
+     - passes, 4,554 hold cells in the routed top

@@ -295,8 +295,8 @@ Structure
        lane's output register.
 
 DEQUE_DEPTH moves the lane's size most. It is planned at 16, and 8 to 24 are
-accepted. It is set at first synthesis to the value that brings the lane
-nearest 26,000 cells (section Budgets).
+accepted. It is set to the value that brings the lane nearest 26,000 cells at
+synthesis (section Budgets), which is 11.
 
 Clocks and modes
 ================
@@ -431,11 +431,14 @@ top and the copy at the lane's pin. Every depth below follows from it.
        stops stage 8, one for the top's register and one for the pin register.
        A threshold of three free entries covers them with one to spare.
    * - Parking queue
-     - 4
-     - ``hold_req`` rises in the cycle in which a beat is parked or a flush of
-       middle beats starts, so at most two more beats arrive behind the first
-       one parked. The loop's depth of three beats is the least size, and four
-       entries leave one spare.
+     - 2
+     - A beat parks only while the middle beats of a closed group are sent,
+       because the threshold keeps the FIFO from filling. ``hold_req`` rises at
+       the edge that starts the flush, so the ``stall`` and pin registers let
+       at most two beats in behind it. ``hold_req`` then stays 1 until the
+       flush is over and the queue is empty, so no beat arrives while it
+       drains. An assertion in every testbench run holds the queue to two
+       beats, and fails when its bound is set to one.
    * - Result FIFO
      - 8
      - ``hold_req`` falls in the first cycle with four free entries. The next
@@ -781,8 +784,12 @@ sustained workload run of the testbench.
 Budgets
 =======
 
-The measured figures are from the synthesis and the whole sign-off run of the
-lane (runs, First whole sign-off of the lane) and from the top's synthesis.
+The cell counts of the plan are estimates. The locked limits hold each level's
+cells to twice its estimate, a ceiling that allows for the half by which
+synthesis settings alone move a count, and the README's table of targets and
+results compares the estimates with the synthesized counts. The measured
+figures are from synthesis and from the whole sign-off runs of both levels
+(runs, Closure sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -792,10 +799,12 @@ lane (runs, First whole sign-off of the lane) and from the top's synthesis.
      - Budget
    * - Lane cells
      - About 26,000 in the base revision and 28,000 in the range revision.
-       DEQUE_DEPTH = 8 comes nearest 26,000: 26,554 cells at synthesis
-       (29,273 at 16).
+       With the two-entry parking queue, DEQUE_DEPTH = 11 comes nearest
+       26,000: 26,063 cells at synthesis, against 24,820 at 8, 25,462 at 10
+       and 26,405 at 12. With the earlier four-entry queue the lane had
+       26,554 cells at 8 and 29,273 at 16.
    * - Top cells
-     - About 17,000: 16,810 at synthesis, so 229,242 for the engine.
+     - About 17,000: 16,814 at synthesis, so 225,318 for the engine.
    * - Lane utilization
      - 55% with the range revision (about 51% base). Sets the lane outline at
        RTL freeze.
@@ -820,6 +829,15 @@ The RTL of the base revision is frozen at commit c0a2168, the last change to
 outline derived from it are fixed with it. After the freeze an RTL change needs
 a reason from a report, a review finding or a failing test, and the range
 revision keeps the outlines, pins, macro placement and power grid.
+
+One change was made after the freeze, at commits 0a95538 and f3d68ce. A review
+of the landed design found that entries 2 and 3 of each lane's four-entry
+parking queue were never used, 574 flops and their clock gates a lane, because
+the stall loop admits at most two beats behind a flush (section Flow control).
+The queue now has two entries, an assertion in the testbench holds it to that
+bound, and DEQUE_DEPTH moved from 8 to 11, the value that now comes nearest
+26,000 cells (section Budgets). Ports, outline and pins are unchanged, and the
+utilization at the fixed outline is given in the README.
 
 Range revision
 ==============
@@ -950,11 +968,11 @@ of the partition beats, together with the beat's own rows. The head removes
 the candidates that lie before it. Rows before e - DEQUE_DEPTH + 1 are never
 held, so when the frame is longer, the result covers the last DEQUE_DEPTH rows
 of the frame and the inexact bit marks it. The bit marks the length of the
-frame, not a wrong value. With DEQUE_DEPTH = 8, offset 100, keys 1 to 17 in
+frame, not a wrong value. With DEQUE_DEPTH = 11, offset 100, keys 1 to 17 in
 one partition and values 17 down to 1, the row with key k has the frame of
-the rows with keys 1 to k. MAX gives 17 exact for k <= 8, and 25 - k with the
-bit set for k >= 9. MIN gives 18 - k for every k, which is the true minimum,
-with the bit set for k >= 9.
+the rows with keys 1 to k. MAX gives 17 exact for k <= 11, and 28 - k with the
+bit set for k >= 12. MIN gives 18 - k for every k, which is the true minimum,
+with the bit set for k >= 12.
 
 Head walk
 ---------
