@@ -3,15 +3,21 @@
 The model takes the ingress beats of one reset period and returns, for every
 lane, the result beats in the order the lane must send them.  It has no notion
 of cycles: flow control, stalls and the waiting of peer-bounded results change
-when a beat leaves, never what it carries.
+when a beat leaves, never what it carries.  The range revision, with its kind 3
+frames, is selected by Engine(revision="range").
 """
 
+import bisect
 from dataclasses import dataclass, field
 
 ROWS = 4
 LANES = 8
 DEQUE_DEPTH = 11
 MAX_PRECEDING_SUM = 499
+
+# a kind 3 frame reaches past the frame buffer when its head lies more than this many row positions before
+# slot 0 of the beat that holds the frame's end
+RANGE_REACH = 506
 
 FN_SUM = 0
 FN_COUNT = 1
@@ -50,6 +56,10 @@ def lane_word(function, kind=ROWS_UNBOUNDED, preceding=0, offset=0):
 
 def decode_word(word):
     return word & 0xF, (word >> 4) & 0x3, (word >> 6) & 0x3FF
+
+
+def word_offset(word):
+    return signed(word >> 16, 32)
 
 
 @dataclass
@@ -119,16 +129,30 @@ class Result:
         return value
 
 
+AGGREGATES = (FN_SUM, FN_COUNT, FN_MIN, FN_MAX)
+REVISIONS = ("base", "range")
+
+
 class Engine:
-    def __init__(self, deque_depth=DEQUE_DEPTH):
+    def __init__(self, deque_depth=DEQUE_DEPTH, revision="base"):
+        assert revision in REVISIONS
         self.deque_depth = deque_depth
+        self.revision = revision
+
+    def walks(self, word):
+        """True for a word whose rows take their heads from the range revision's head walk."""
+        function, kind, _ = decode_word(word)
+        return (self.revision == "range" and kind == RANGE_OFFSET and function in AGGREGATES
+                and not self.config_error(word))
 
     def config_error(self, word):
         function, kind, preceding = decode_word(word)
         if function > FN_DENSE_RANK:
             return True
         if kind == RANGE_OFFSET:
-            return True
+            if self.revision == "base":
+                return True
+            return function in AGGREGATES and word_offset(word) < 0
         if kind == ROWS_PRECEDING:
             if function in (FN_SUM, FN_COUNT) and preceding > MAX_PRECEDING_SUM:
                 return True
@@ -167,6 +191,7 @@ class Engine:
                 if part_start:
                     partitions.append({"words": record["words"], "rows": []})
                 row = {"peer_start": peer_start, "value": signed(value, 64),
+                       "key": signed(key, 32), "slot": slot,
                        "partition": len(partitions) - 1,
                        "position": len(partitions[-1]["rows"])}
                 partitions[-1]["rows"].append(row)
@@ -174,6 +199,7 @@ class Engine:
             if beat.last:
                 force_start = True
             row_beats.append(record)
+        self.records = row_beats
 
         # per-partition values of every lane
         for partition in partitions:
@@ -240,12 +266,32 @@ class Engine:
             low[pos] = value if pos == 0 else min(low[pos - 1], value)
             high[pos] = value if pos == 0 else max(high[pos - 1], value)
 
+        # heads of kind 3 frames, which assume keys ascending within the partition
+        keys = [row["key"] for row in rows]
+        heads = {}
+        for word in partition["words"]:
+            if self.walks(word) and word not in heads:
+                if any(later < earlier for earlier, later in zip(keys, keys[1:])):
+                    raise ValueError("kind 3 frame over keys that do not ascend within the partition")
+                offset = word_offset(word)
+                heads[word] = [bisect.bisect_left(keys, key - offset) for key in keys]
+
         for pos, row in enumerate(rows):
             row["results"] = []
+            row["frames"] = []
             for word in partition["words"]:
                 if self.config_error(word):
                     row["results"].append((0, 0))
+                    row["frames"].append(None)
                     continue
+                if word in heads:
+                    head = heads[word][pos]
+                    end = group_end[pos]
+                    past = end - rows[end]["slot"] - head > RANGE_REACH
+                    row["frames"].append((head, end, past))
+                    row["results"].append(self.range_value(decode_word(word)[0], head, end, past, values, exact))
+                    continue
+                row["frames"].append(None)
                 function, kind, preceding = decode_word(word)
                 head = 0
                 end = pos
@@ -256,6 +302,19 @@ class Engine:
                 row["results"].append(self.function_value(
                     function, kind, head, end, pos, values, exact, wrapped,
                     overflow, low, high, group_start, group_index))
+
+    def range_value(self, function, head, end, past, values, exact):
+        """SUM, COUNT, MIN or MAX of the kind 3 frame head to end, with its inexact bit."""
+        if function == FN_SUM:
+            if past:
+                return 0, 1
+            frame = signed(exact[end] - (exact[head - 1] if head else 0), SUM_WIDTH)
+            return frame & MASK64, int(not fits(frame, 64))
+        if function == FN_COUNT:
+            return (0, 1) if past else ((end - head + 1) & MASK48, 0)
+        kept = values[max(head, end - self.deque_depth + 1):end + 1]
+        result = min(kept) if function == FN_MIN else max(kept)
+        return result & MASK64, int(end - head + 1 > self.deque_depth)
 
     @staticmethod
     def function_value(function, kind, head, end, pos, values, exact, wrapped,
