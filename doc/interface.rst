@@ -252,8 +252,9 @@ Status bits
        running sum has overflowed before (specification, section SUM
        precision). 0 for invalid rows and under a configuration error. The
        range revision also sets it for kind 3 frames that reach past the
-       frame buffer or, with MIN or MAX, hold more than DEQUE_DEPTH rows
-       (specification, section Range revision).
+       frame buffer, for kind 3 SUM when the exact frame sum does not fit in
+       signed 64 bits, and for kind 3 MIN or MAX when the frame holds more
+       than DEQUE_DEPTH rows (specification, section Range revision).
    * - Configuration error (one per beat)
      - The beat was accepted under a word listed in the specification,
        section Configuration errors. The results and inexact bits of the beat
@@ -477,9 +478,10 @@ cycles. The specification, section Flow control, gives the depths.
 
 In the range revision ``hold_req`` has one cause, the lane's input skid of
 three beats. It is 1 in the cycles after an edge after which the skid holds a
-beat, and the conditions above stop the lane's pipeline behind the skid
-instead. The lane still takes beats at the edge at which ``hold_req`` rises
-and at the two edges after it, and the skid and the input register hold them.
+beat, and the conditions above drop the lane's own enable instead, which holds
+the stages behind the skid. The lane still takes beats at the edge at which
+``hold_req`` rises and at the two edges after it, and the skid and the input
+register hold them.
 
 The lane offers results from its output register. A result transfers at an
 edge at which ``res_valid`` and ``res_ready`` are both 1, and the output
@@ -507,17 +509,21 @@ Where requests meet
    * - Frame-buffer read during a stall
      - The read enable is 0 and the macro holds its read data, so the stalled
        beat keeps the value it read. In the range revision the read enables
-       follow the lane's own enable instead of ``stall``.
+       do not follow ``stall``. They are 1 when the lane's own enable is 1 or
+       a beat is walking.
    * - Head walk read and the walking beat's own write (range revision)
      - Both take place at the edge at which the beat enters stage 7, and the
        read returns the old words. Window rows of the beat itself take their
        keys and running sums from the beat's registers.
    * - Head walk against ``stall`` (range revision)
-     - The walk never stops on ``stall``. It ends within 129 cycles of the
-       beat entering stage 7, whatever the other lanes and the top do.
+     - The walk never stops on ``stall`` or on the lane's own enable. It ends
+       within 129 cycles of the beat entering stage 7, whatever the other
+       lanes and the top do.
    * - Head walk against a full result side (range revision)
-     - The beat keeps its resolved heads and waits in stage 7 until the
-       result side has room. The skid raises ``hold_req``.
+     - The walk goes on. The beat keeps its resolved heads and waits in its
+       last cycle in stage 7 until the result side has room. The held-beat
+       sequencer and the FIFO's read side drain meanwhile, and the skid
+       raises ``hold_req``.
    * - Kind 1 read and kind 3 walk in one cycle (range revision)
      - Never arise. The read at an edge belongs to the beat that is in stage
        7 after that edge.
@@ -544,7 +550,9 @@ Where requests meet
    * - ``stall`` against held beats and the result FIFO
      - The held-beat sequencer, the parking queue and the FIFO's read side
        never stop on ``stall``. Only the stages up to the FIFO's write side
-       hold.
+       hold. In the range revision they never stop on the lane's own enable
+       either, which stops only the transfer of a new beat into the
+       sequencer.
    * - ``hold_req`` against an open peer group
      - Never raised for it. The lane keeps accepting beats while the group is
        open.

@@ -159,7 +159,9 @@ consecutive rows of one partition with equal order keys.
 
 COUNT, ROW_NUMBER, RANK and DENSE_RANK are 48-bit counters, returned
 zero-extended to 64 bits, so partitions must be shorter than 2^48 rows. The
-three ranking functions ignore the frame kind and n.
+three ranking functions ignore n and the frame kind, except that kind 3 is a
+configuration error with every function in the base revision (section
+Configuration errors).
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +244,8 @@ Configuration errors
 A word has a configuration error in these cases:
 
 - function code 7 to 15,
-- frame kind 3 in the base revision, with any function,
+- frame kind 3 in the base revision, with any function, the ranking functions
+  included,
 - frame kind 3 in the range revision with SUM, COUNT, MIN or MAX and a
   negative offset,
 - kind 1 with SUM or COUNT and n greater than 499, which is a frame of more
@@ -670,12 +673,20 @@ strip of 31.32 um, so 4w = 3h + 29.2 um, and a top of 478.872 x 319.14 um
      - Value
    * - Utilization of the base revision after hold repair
      - 51.95%
-   * - Utilization with the range revision's logic
+   * - Utilization with the 8% allowance for the range revision
      - 54.87%
    * - Edge channels, west and east
      - 19.06 and 19.99 um
    * - Middle channel between the macro columns
      - 37.24 um
+
+The 8% allowance was the estimate at RTL freeze. The range revision as now
+specified adds about 1,850 flops to the base lane (section Scan and clock
+gating). Its lane input skid alone is 1,197 scan flops, at least 436 um^2 at
+0.3645 um^2 for the smallest scan flop, which takes the whole allowance. The
+outline stays as fixed at RTL freeze. The range lane's utilization is measured
+at that outline, after the clock tree and hold repair, and reported against
+the 55% target.
 
 The macro columns are first set 18 um from the core edges. Each back-to-back
 pair is then moved by up to half the M5 strap pitch, so that its pin edges lie
@@ -717,9 +728,10 @@ Scan and clock gating
 Flops are replaced by scan flops after the floorplan and stitched by location
 after global placement, in chains of at most 800 flops. Each lane has L chains
 and the top T, all brought to top-level ports, so the top has 8L + T scan
-inputs and outputs. L is set from the range revision's flop estimate with 10%
-spare, and the scan ports stand in the RTL of both revisions, so the base
-revision's chains run shorter and neither revision changes a lane pin.
+inputs and outputs. L was set at RTL freeze from the range revision's flop
+estimate with 10% spare, and the scan ports stand in the RTL of both revisions,
+so the base revision's chains run shorter and neither revision changes a lane
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -729,29 +741,56 @@ revision's chains run shorter and neither revision changes a lane pin.
      - Lane
      - Top
    * - Flops
-     - 7,400 base, 8,000 range
+     - 7,433 base, about 9,300 range
      - 6,500
    * - With 10% spare
-     - 8,800
+     - 8,180 base, 10,230 range
      - 7,150
-   * - Chains of 800 needed
-     - 11
+   * - Chains of 800 needed with the spare
+     - 11 base, 13 range
      - 9
    * - Chains in the RTL
      - LANE_SCAN_CHAINS = 12
      - TOP_SCAN_CHAINS = 10
    * - Flops per chain at the estimate
-     - about 620 base, 670 range
+     - about 620 base, at most 775 range
      - about 650
 
 The top's flops are the ingress skid (about 1,040), the boundary stage with
 the stored row (about 460), the broadcast register (about 400), the eight
-result slices (about 4,510) and control. The lane estimate falls exactly on
-the boundary of 11 chains, so the RTL takes one chain more, which keeps the 10%
-spare up to 8,720 range flops. The top takes one chain more than it needs, so
-that a second copy of the broadcast register (about 400 flops) fits should the
-drive to the north lanes need one. The top has 8 x 12 + 10 = 106 chains. Both
-figures are checked against the measured flop counts at first synthesis.
+result slices (about 4,510) and control. The top takes one chain more than it
+needs, so that a second copy of the broadcast register (about 400 flops) fits
+should the drive to the north lanes need one. The top has 8 x 12 + 10 = 106
+chains. Both figures are checked against the measured flop counts at first
+synthesis.
+
+The base lane has 7,433 flops at synthesis with DEQUE_DEPTH = 11 and the
+two-entry parking queue. The range revision adds about 1,850:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Range revision's registers
+     - Flops
+   * - Lane input skid, 3 beats of 399 bits
+     - 1,197
+   * - Thresholds and keys of the walking beat
+     - about 260
+   * - Deque update delayed to the end of stage 7
+     - about 270
+   * - Walk's address register, high-bit register and resolved heads
+     - about 70
+
+The running sums S[h - 1] of the resolved heads take registers that kind 1
+already has (section Head walk), so they add no flops.
+
+The lane's chain count was set when the range revision was estimated at 8,000
+flops, and the skid and the walk raise that to about 9,300. With 12 chains that
+is at most 775 flops a chain, within the limit of 800, so the lane's pins stay
+as they are. The range lane's spare is about 300 flops, or 3%, which falls
+short of the planned 10%. The skid cannot be left out, because without it the
+walk would stop on the stall that it raises (section Skid and lane enable).
 
 Clock gates come only from the wrapper ``wfe_clock_gate``, an integrated clock
 gate whose test enable is ``scan_en``. There is one gate for each pipeline
@@ -806,8 +845,10 @@ figures are from synthesis and from the whole sign-off runs of both levels
    * - Top cells
      - About 17,000: 16,814 at synthesis, so 225,318 for the engine.
    * - Lane utilization
-     - 55% with the range revision (about 51% base). Sets the lane outline at
-       RTL freeze.
+     - 55% with the range revision (about 51% base), which set the lane
+       outline at RTL freeze. The range lane is measured at that outline,
+       with its skid and walk registers, and reported against the 55% target
+       (section Floorplan, Lane).
    * - SLVT share
      - At most 28% of cells at each level: 0.9% in the lane and 0.8% at the
        top in the final layouts. Flops and clock buffers are LVT.
@@ -844,18 +885,40 @@ Range revision
 
 The range revision adds frame kind 3, RANGE BETWEEN offset PRECEDING AND
 CURRENT ROW. Its RTL follows the base revision's frozen RTL and changes only
-the lane, in ``lane_frame``, ``lane_moving``, ``lane_deque`` and the lane's
-input. A row's frame head is the first row whose order key is at least the
-row's key minus the offset, so the heads of one beat need not be consecutive,
-and a head can move any number of rows from one beat to the next. The lane
-finds the heads with a head walk over the frame buffer, which holds the beat in
-stage 7 for as many cycles as it needs. The pipeline behind a skid at the
-lane's input runs on an enable of the lane's own while the walk holds it.
+the lane, in the units listed below. A row's frame head is the first row
+whose order key is at least the row's key minus the offset, so the heads of
+one beat need not be consecutive, and a head can move any number of rows from
+one beat to the next. The lane finds the heads with a head walk over the frame
+buffer, which holds the beat in stage 7 for as many cycles as it needs. The
+pipeline behind a skid at the lane's input runs on an enable of the lane's own
+while the walk holds it.
 
 The lane outline, pins, macro placement, power grid, configuration words,
 result beat layout, status bits and scan ports stay identical, as do the top's
 floorplan and budgets. Every pin and status bit that the range revision uses
 already exists in the base revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Change in the range revision
+   * - ``wfe_lane``
+     - Lane input skid and lane enable. ``hold_req`` comes from the skid.
+   * - ``lane_config``
+     - Decodes kind 3 and its offset. Under kind 3 only a negative offset
+       with SUM, COUNT, MIN or MAX is a configuration error.
+   * - ``lane_frame``
+     - Thresholds, head walk, the walk's address register and the key
+       macros' own read address.
+   * - ``lane_moving``
+     - Kind 3 SUM and COUNT from the heads that the walk resolves.
+   * - ``lane_deque``
+     - Kind 3 select bound and the update at the end of stage 7.
+   * - ``lane_result``
+     - Kind 3 result select and inexact bit. The result-side conditions drive
+       the lane enable instead of ``hold_req``.
 
 Kind 3 frames
 -------------
@@ -964,15 +1027,19 @@ reaches past the buffer by the same rule, although its sum is known.
 
 For kind 3 the deque holds the same candidates as for kind 1. These are the
 rows of the last DEQUE_DEPTH - 1 positions before the beat that no later row
-of the partition beats, together with the beat's own rows. The head removes
-the candidates that lie before it. Rows before e - DEQUE_DEPTH + 1 are never
-held, so when the frame is longer, the result covers the last DEQUE_DEPTH rows
-of the frame and the inexact bit marks it. The bit marks the length of the
-frame, not a wrong value. With DEQUE_DEPTH = 11, offset 100, keys 1 to 17 in
-one partition and values 17 down to 1, the row with key k has the frame of
-the rows with keys 1 to k. MAX gives 17 exact for k <= 11, and 28 - k with the
-bit set for k >= 12. MIN gives 18 - k for every k, which is the true minimum,
-with the bit set for k >= 12.
+of the partition beats, together with the beat's own rows. For the row e in
+slot j of a beat at position P, the deque can therefore still hold rows from
+P - DEQUE_DEPTH + 1 to e - DEQUE_DEPTH, which lie outside the last
+DEQUE_DEPTH rows when j is 1 or more. The select for that row removes every
+candidate before max(h, e - DEQUE_DEPTH + 1), so when the frame is longer, the
+result covers the last DEQUE_DEPTH rows of the frame and the inexact bit marks
+it. The bit marks the length of the frame, not a wrong value.
+
+With DEQUE_DEPTH = 11, offset 100, keys 1 to 17 in one partition and values
+17 down to 1 (value 18 - k for key k), the row with key k has the frame of the
+rows with keys 1 to k, and the select keeps the keys max(1, k - 10) to k. MAX
+gives 17 exact for k <= 11, and 28 - k with the bit set for k >= 12. MIN gives
+18 - k for every k, which is the true minimum, with the bit set for k >= 12.
 
 Head walk
 ---------
@@ -987,8 +1054,10 @@ two reads meet in one bank, however far apart the heads are. In bank j the
 row read from the four positions starting at a is a + ((j - a) mod 4), at
 address (that row / 4) mod 128. The high bits S[72:64] of row w - 1 lie in the
 key word of row w - 1, which the key macros read with the window before. The
-lane keeps those nine bits in a register, loaded from the key word of row
-w + 3 whenever the walk moves on from window w.
+lane keeps those nine bits in a register, loaded whenever the walk moves on
+from window w with the high bits of row w + 3. They come from the key word of
+row w + 3, or from the beat's own S[72:64] when row w + 3 is a row of the
+beat, because the key macro need not yet hold that row's word.
 
 For row k of the beat, the count c(k) is the number of window rows whose key
 is below t(k). A window row after row k counts as not below. A window row of
@@ -1001,14 +1070,21 @@ the next window, which starts at w + 4. The row w - 1 is below every
 threshold still compared. In the beat's first window it lies before the head
 of the previous beat's last valid row, or it is the row before the partition
 start, and in a later window it was below in the window before. A head at the
-partition start takes S[s - 1] = 0 and needs no read.
+partition start takes S[s - 1] = 0 and needs no read. When a row is resolved,
+its S[h - 1] is loaded into the register that holds the row's subtrahend from
+the bypass window for kind 1, so the walk keeps no running sums of its own.
 
 A row in a partition that starts within the beat has its head among the
 beat's own rows and is resolved in the first cycle. The walk therefore serves
-only the rows that continue the partition of the previous beat. The beat's
-first window is the window in which the previous beat's last valid row was
-resolved. When that row belonged to a partition that started within the
-previous beat at position s, the first window starts at s.
+only the rows that continue the partition of the previous beat, the continuing
+rows. The last window compared, w0 + 4m, is the window in which the last
+continuing row is resolved, and m = 0 when the beat has no continuing row.
+
+The first window of the next beat follows from this beat's last valid row.
+When that row lies in a partition that started within the beat at position s,
+the next beat's first window starts at s. Otherwise it is w0 + 4m or the next
+beat's floor (P + 4) - 507, whichever is larger, where P is this beat's
+position.
 
 .. list-table::
    :header-rows: 1
@@ -1025,24 +1101,23 @@ previous beat at position s, the first window starts at s.
      - w0 + 4i
    * - m + 2
      - None. The results are formed from registers.
-     - The window in which the last valid row was resolved, which is the
-       next beat's first window.
+     - The next beat's first window.
 
-A beat whose last valid row is resolved in the window w0 + 4m stays in stage 7
-for m + 2 cycles, one cycle for each window and one in which moving SUM and
-COUNT subtract and the deque selects, from registers, and the beat leaves at
-its end. The walk's address register holds the window that the macros read at
-the end of the cycle. It takes w0 + 4 at the edge at which the beat enters
-stage 7 and steps by 4 at the end of every cycle after whose compare a row is
-still unresolved. At the end of the cycle in which the last row is resolved it
-takes the next beat's first window. That is the window of the resolution, or
-the next beat's floor (P + 4) - 507 for this beat's position P, whichever is
-larger. That step is
-the range revision's part of the frame-boundary loop, from the macros' read
-data through the compare to the read address register. The lane enable, in
-turn, comes from registers, because the last cycle of a walk is known one cycle
-ahead. The result cycle is needed because the compare on the read data leaves
-no time for the 73-bit subtraction in the same cycle.
+A beat that walks spends m + 2 cycles in stage 7 when the result side has room,
+one for each window and a last one in which moving SUM and COUNT subtract and
+the deque selects, from registers. The beat leaves at the end of its last cycle
+when the lane enable is 1, and otherwise stays in its last cycle until the
+result side has room (section Skid and lane enable). The walk's address
+register holds the window that the macros read at the end of the cycle. It
+takes w0 + 4 at the edge at which the beat enters stage 7 and steps by 4 at the
+end of every cycle after whose compare a continuing row is still unresolved. At
+the end of the cycle in which the last continuing row is resolved it takes the
+next beat's first window. That step is the range revision's part of the
+frame-boundary loop, from the macros' read data through the compare to the read
+address register. The lane enable, in turn, comes from registers, because the
+last cycle of a walk is known one cycle ahead. The result cycle is needed
+because the compare on the read data leaves no time for the 73-bit subtraction
+in the same cycle.
 
 When the beat at position P enters stage 7, the buffer holds the positions
 P - 512 to P - 1, and the beat's own write at that edge replaces P - 512 to
@@ -1050,23 +1125,31 @@ P - 509. Windows therefore start at P - 507 at the earliest, which keeps the
 sum read of row w - 1 at P - 508 or later. A first window that would start
 earlier starts at P - 507 instead, and for it the row w - 1 is not known to
 be below. A partition that continues into the next beat puts that beat at
-P + 4, so its floor is known when the last row of this beat is resolved. A row
-whose count is 0 in a window that was moved up to its floor has its head at
-P - 507 or before. Because P - 508 is not compared, a head at P - 507 cannot
-be told from an earlier one. The lane therefore treats every head before
+P + 4, so its floor is known before this beat's walk ends. A row whose count
+is 0 in a window that was moved up to its floor has its head at P - 507 or
+before. Because P - 508 is not compared, a head at P - 507 cannot be told
+from an earlier one. The lane therefore treats every head before
 P - 506 as reaching past the buffer, wherever the walk found it, which gives
 the rule of section Results and the inexact bit.
 
 The walk ends at the latest in the window that holds the beat's row 3, since
-later rows count as not below. From a first window at P - 507 or later, that
-is m <= 127, so a beat stays in stage 7 at most 129 cycles, sorted or not. The
-beats of ranking functions and beats under a configuration error do not walk
-and take one cycle, as do all beats of other kinds. Kind 3 beats with SUM,
-COUNT, MIN or MAX take at least two. Where every row's head moves by one row
-(keys that rise by 1 from row to row, with any offset), the last row of each
-beat resolves one window after the first, so such a stream runs at one beat in
-three cycles at best, and the stall loop adds gaps. RANGE frames have no
-throughput target, and the testbench reports the rate that it measures.
+later rows count as not below. From a first window at P - 507 or later, that is
+m <= 127, so every beat reaches its last cycle in stage 7 within 129 cycles,
+sorted or not. The bound covers the walk, not the beat's whole stay in stage 7,
+which goes on in the last cycle until the result side has room. The beats of
+ranking functions and beats under a configuration error do not walk and take
+one cycle, as do all beats of other kinds. Kind 3 beats with SUM, COUNT, MIN or
+MAX take at least two.
+
+Where keys rise by 1 from row to row, every row's head moves by one row. When
+the heads lie above the floor, the previous beat's last head and this beat's
+four heads span five rows, the last continuing row resolves one window after
+the first, and each beat takes three cycles. A beat whose heads all lie at or
+below the floor window, or all at the partition start (rows at most d positions
+after it), is resolved in the first window and takes two cycles. Such a stream
+therefore runs at one beat in three cycles at best, or in two in those cases,
+and the stall loop adds gaps. RANGE frames have no throughput target, and the
+testbench reports the rate that it measures.
 
 The deque of a kind 3 MIN or MAX lane takes a beat's rows at the edge at which
 the beat leaves stage 7, so that the select in the beat's last cycle sees the
@@ -1080,15 +1163,26 @@ revision, when ``bc_valid`` is 1 and the lane's copy of ``stall`` was 0. This
 is the only use of ``stall`` in the range revision's lane. Behind the input
 register, a skid of three beats feeds stage 5.
 
-Stages 5 to 9, up to the FIFO's write side, the frame-buffer reads and writes,
-the head walk and the deque advance together on the lane enable, and never on
-``stall``. A walk stopped by the stall that it raised would never end. The
+The lane enable moves beats from the skid into stage 5, from stage to stage up
+to stage 8, and from stage 8 into the held-beat sequencer, and it gates the
+frame-buffer writes and the deque updates. It never follows ``stall``. The
 lane enable is 1 in a cycle when stage 7 holds no kind 3 beat before its last
-cycle, and when the result side has room. The result side has room when none
-of the base revision's conditions for ``hold_req`` holds (three or fewer free
-FIFO entries, a parked beat, or middle beats of a closed group being sent).
-Those conditions now stop stage 9 at once, and reach ``hold_req`` only through
-the skid.
+cycle, and when the result side has room. The result
+side has room when none of the base revision's conditions for ``hold_req``
+holds (three or fewer free FIFO entries, a parked beat, or middle beats of a
+closed group being sent). Those conditions reach ``hold_req`` only through the
+skid.
+
+A kind 3 beat in stage 7 before its last cycle is walking. Its compare, the
+walk's address register, the register of high bits and the frame-buffer read
+enables step in every cycle of the walk, and never wait for the lane enable,
+``stall`` or the result side. A walk that waited for the lane enable, which
+the walk itself holds at 0, would never end.
+
+The held-beat sequencer, its writes into the result FIFO, the parking queue
+and the FIFO's read side never stop on the lane enable, so the result side
+always drains. The lane enable stops only the transfer of a new beat from
+stage 8 into the sequencer.
 
 A beat in stage 4 moves to stage 5 at the next edge when the skid is empty and
 the lane enable is 1, and into the skid otherwise. The skid gives its oldest
@@ -1113,16 +1207,20 @@ least one beat, so it stays 1 until the skid has room for three beats.
        arrives until ``hold_req`` has fallen.
 
 ROWS frames keep one beat per cycle and the latency of the base revision,
-L = 11. Without backpressure, the lane enable stays 1 for them, the skid stays
-empty, and an empty skid passes a beat from stage 4 to stage 5 at the next
-edge. The limit of 15 stages applies as in section Pipeline and latency.
+L = 11, while every result stream is ready and no lane runs a peer-bounded
+frame (kind 2, or kind 3 with SUM, COUNT, MIN or MAX). A walk in one lane
+slows every lane, because every hold is global. Under those conditions the
+lane enable stays 1, the skid stays empty, and an empty skid passes a beat
+from stage 4 to stage 5 at the next edge. The limit of 15 stages applies as in
+section Pipeline and latency.
 
-The frame-buffer read enables follow the lane enable instead of ``stall``. A
-kind 1 beat reads at the edge at which it enters stage 7, and the macro holds
-its data while the beat waits. A kind 3 beat reads at the end of every cycle
-in which it is in stage 7. The read at an edge always belongs to the beat that
-is in stage 7 after that edge, so kind 1 reads and kind 3 walks never meet.
-Write enables are active at the edge at which a beat enters stage 7.
+The frame-buffer read enables are 1 in a cycle when the lane enable is 1 or a
+beat is walking, and never follow ``stall``. A kind 1 beat reads at the edge at
+which it enters stage 7, and the macro holds its data while the beat waits. A
+walking beat reads its next window at the end of every cycle of its walk. The
+read at an edge always belongs to the beat that is in stage 7 after that edge,
+so kind 1 reads and kind 3 walks never meet. Write enables are active at the
+edge at which a beat enters stage 7.
 
 Reset during a head walk
 ------------------------
