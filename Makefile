@@ -214,3 +214,4 @@ clean-lane:
 -include scripts/check.mk
 -include scripts/ci.mk
 -include scripts/own.mk
+include flow/range.mk

@@ -1,0 +1,126 @@
+# range revision: the lane RTL with the range patch, laid out on the frozen base revision's databases
+RANGE_PATCHES = eco/range
+RANGE_BUILD ?= build/range
+LANE_RANGE_BUILD ?= build/lane_range
+TOP_RANGE_BUILD ?= build/top_range
+RANGE_LANE_RTL = $(RANGE_BUILD)/rtl/wfe_pkg.sv \
+  $(filter-out $(RANGE_BUILD)/rtl/wfe_pkg.sv,$(sort $(wildcard $(RANGE_BUILD)/rtl/*.sv)))
+
+# The range levels reuse the base flow's rules in a second make on their own folders. The stage that
+# each starts from is built here, so that make takes it as it is there (-o) and never goes back to
+# a floorplan or a power grid of its own.
+RANGE_STARTS = -o $(LANE_RANGE_BUILD)/pdn.odb -o $(TOP_RANGE_BUILD)/eco.odb -o $(TOP_BUMP_TABLE)
+RANGE_LANE_VIEWS = TOP_LANE_LEF=$(LANE_RANGE_BUILD)/wfe_lane.lef TOP_LANE_LIB=$(LANE_RANGE_BUILD)/wfe_lane_ss.lib \
+  TOP_LANE_FAST_LIB=$(LANE_RANGE_BUILD)/wfe_lane_ff.lib TOP_LANE_GDS=$(LANE_RANGE_BUILD)/final.gds
+range_make = $(MAKE) --no-print-directory LANE_BUILD=$(LANE_RANGE_BUILD) LANE_RTL='$$(RANGE_LANE_RTL)' \
+  TOP_BUILD=$(TOP_RANGE_BUILD) $(RANGE_LANE_VIEWS) LANE_HANDOFF=build/handoff/lane_range \
+  TOP_HANDOFF=build/handoff/top_range $(RANGE_STARTS)
+
+.PHONY: rtl-range synth-lane-range import-lane-range place-lane-range cts-lane-range route-lane-range \
+  final-lane-range views-lane-range check-lane-range equiv-lane-range early-lane-range signoff-lane-range \
+  eco-top-range final-top-range signoff-top-range ci-function-range clean-range
+
+# the rules below belong to the first make only; the second one runs the base rules on the range folders
+ifneq ($(LANE_BUILD),$(LANE_RANGE_BUILD))
+
+# frozen base revision
+RANGE_BASE_LANE ?= $(LANE_BUILD)
+RANGE_BASE_TOP ?= $(TOP_BUILD)
+
+# $(call range_run,FOLDER,STAGE,COMMAND) logs the stage and its run time into FOLDER
+define range_run
+	@echo "$(2): running"
+	@mkdir -p $(1)
+	@start=$$(date +%s); $(3) > $(1)/$(2).log 2>&1 || { tail -40 $(1)/$(2).log; echo "$(2): failed, see $(1)/$(2).log"; exit 1; }; \
+	  echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(1)/$(2).time
+endef
+
+# patched copies of the RTL and the testbench
+# The testbench is copied whether or not a tb.patch exists, so that the range design descriptions
+# name one place for it. An rtl.patch must exist, even if empty.
+RANGE_SOURCES = $(shell find rtl tb -type f | LC_ALL=C sort)
+RANGE_PATCH_FILES = $(RANGE_PATCHES)/rtl.patch $(wildcard $(RANGE_PATCHES)/tb.patch)
+
+$(RANGE_BUILD)/sources.stamp: FORCE
+	$(call stamp,$(RANGE_SOURCES) $(RANGE_PATCH_FILES),)
+
+$(RANGE_BUILD)/patched.txt: $(RANGE_BUILD)/sources.stamp
+	@rm -rf $(RANGE_BUILD)/rtl $(RANGE_BUILD)/tb $@
+	cp -r rtl tb $(RANGE_BUILD)/
+	for patch in $(RANGE_PATCH_FILES); do patch -p1 -d $(RANGE_BUILD) --fuzz=0 --no-backup-if-mismatch < $$patch; done
+	@test -s $(RANGE_PATCHES)/rtl.patch || echo "rtl-range: rtl.patch is empty, so the range RTL equals the base RTL"
+	@cd $(RANGE_BUILD) && find rtl tb -type f | LC_ALL=C sort | xargs sha256sum > $(@F)
+
+rtl-range: $(RANGE_BUILD)/patched.txt
+
+# synthesis of the patched RTL, by the base rules
+$(LANE_RANGE_BUILD)/synth.v: $(RANGE_BUILD)/patched.txt FORCE
+	+@$(range_make) synth-lane
+
+synth-lane-range: $(LANE_RANGE_BUILD)/synth.v
+
+# Import: the new netlist on the frozen lane's database after its power grid, which holds the
+# outline, rows, tracks, pins, macros, taps and grid and nothing placed from the netlist. The scan
+# flops are swapped as in the base floorplan.
+$(LANE_RANGE_BUILD)/import.stamp: $(LANE_RANGE_BUILD)/synth.v $(RANGE_BASE_LANE)/pdn.odb FORCE
+	$(call stamp,$(LANE_RANGE_BUILD)/synth.v $(RANGE_BASE_LANE)/pdn.odb $(LANE_COMMON) flow/range/base_def.tcl \
+	  flow/range/import.tcl flow/scan_swap.tcl,$(LANE_KIT) LANE_ROUTING_LAYERS)
+
+$(LANE_RANGE_BUILD)/pdn.odb: $(LANE_RANGE_BUILD)/import.stamp
+	$(call range_run,$(LANE_RANGE_BUILD),base_def,LANE_BUILD=$(LANE_RANGE_BUILD) RANGE_BASE_DB=$(RANGE_BASE_LANE)/pdn.odb \
+	  RANGE_BASE_DEF=$(LANE_RANGE_BUILD)/base_pdn.def $(PNR) flow/range/base_def.tcl)
+	$(call range_run,$(LANE_RANGE_BUILD),import,LANE_BUILD=$(LANE_RANGE_BUILD) LANE_NETLIST=$(LANE_RANGE_BUILD)/synth.v \
+	  RANGE_BASE_DEF=$(LANE_RANGE_BUILD)/base_pdn.def $(PNR) flow/range/import.tcl)
+	@grep -h '^import:\|^scan:' $(LANE_RANGE_BUILD)/import.log
+
+import-lane-range: $(LANE_RANGE_BUILD)/pdn.odb
+
+# placement to views, and the placed checks, by the base rules and scripts
+place-lane-range cts-lane-range route-lane-range final-lane-range views-lane-range check-lane-range \
+  equiv-lane-range: %-range: $(LANE_RANGE_BUILD)/pdn.odb
+	+@$(range_make) $*
+
+early-lane-range: $(LANE_RANGE_BUILD)/pdn.odb
+	+@$(range_make) place-lane
+	$(SIGNOFF) run signoff/wfe_lane_range.toml --early $(LANE_RANGE_BUILD)/place.def -j $(SIGNOFF_JOBS)
+
+signoff-lane-range: $(LANE_RANGE_BUILD)/pdn.odb
+	+@$(range_make) final-lane views-lane
+	$(SIGNOFF) run signoff/wfe_lane_range.toml -j $(SIGNOFF_JOBS)
+
+# Top ECO: the frozen top's final database with the range lanes' views. Its abstract must equal the
+# base lane's, since the top's database holds the base lane's. The base cells are locked while the
+# repair places its cells, and the fill is placed again by the base top's final stage.
+$(TOP_RANGE_BUILD)/eco.stamp: $(RANGE_BASE_TOP)/final.odb views-lane-range FORCE
+	$(call stamp,$(RANGE_BASE_TOP)/final.odb $(RANGE_BASE_LANE)/wfe_lane.lef $(LANE_RANGE_BUILD)/wfe_lane.lef \
+	  $(LANE_RANGE_BUILD)/wfe_lane_ss.lib $(LANE_RANGE_BUILD)/wfe_lane_ff.lib flow/range/top_eco.tcl flow/top/views.tcl \
+	  flow/top/reports.tcl $(TOP_SDC) $(TOP_LAYOUT_STEPS),TOP_SLOW_LIBS TOP_FAST_LIBS TOP_DONT_USE PLATFORM_DIR \
+	  TOP_ROUTE_THREADS TOP_ECO_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN)
+
+$(TOP_RANGE_BUILD)/eco.odb: $(TOP_RANGE_BUILD)/eco.stamp
+	@cmp $(RANGE_BASE_LANE)/wfe_lane.lef $(LANE_RANGE_BUILD)/wfe_lane.lef || \
+	  { echo "eco_top_range: the range lane's abstract differs from the base lane's"; exit 1; }
+	$(call range_run,$(TOP_RANGE_BUILD),eco_top_range,TOP_BUILD=$(TOP_RANGE_BUILD) \
+	  RANGE_BASE_DB=$(RANGE_BASE_TOP)/final.odb $(RANGE_LANE_VIEWS) $(PNR) flow/range/top_eco.tcl)
+	@head -4 $(TOP_RANGE_BUILD)/eco_summary.txt
+
+eco-top-range: $(TOP_RANGE_BUILD)/eco.odb
+
+# fill, final database, extraction, drop and GDS, by the base rules and scripts
+final-top-range: $(TOP_RANGE_BUILD)/eco.odb
+	+@$(range_make) final-top gds-top
+
+signoff-top-range: final-top-range
+	$(SIGNOFF) run signoff/wfe_top_range.toml -j $(SIGNOFF_JOBS)
+
+# functional checks of the range revision on the patched copy, for CI
+ci-function-range: $(RANGE_BUILD)/patched.txt
+	$(SIGNOFF) run signoff/wfe_lane_range.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(RANGE_BUILD)/ci-lane
+	$(SIGNOFF) run signoff/wfe_top_range.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(RANGE_BUILD)/ci-top
+
+clean-range:
+	rm -rf $(RANGE_BUILD) $(LANE_RANGE_BUILD) $(TOP_RANGE_BUILD)
+
+endif
