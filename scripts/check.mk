@@ -16,7 +16,17 @@ FPCHECK_LANE = $(FPCHECK) lane --def $(LANE_BUILD)/place.def --chains $(LANE_BUI
 FPCHECK_TOP = $(FPCHECK) top --def $(TOP_BUILD)/placed.def --chains $(TOP_BUILD)/scan_chains.txt \
   --settings flow/top.mk --scripts flow/top --package rtl/wfe_pkg.sv --lef $(LANE_CELL_LEFS) $(TOP_LANE_LEF)
 
-.PHONY: check-floorplan check-floorplan-faults
+# The range revision keeps the base revision's outline, macro placement, pins and power grid at both
+# levels. Each level's latest DEF is compared with the base revision's.
+LANE_RANGE_BUILD ?= build/lane_range
+TOP_RANGE_BUILD ?= build/top_range
+FPCHECK_RANGE_BUILD ?= build/range/fpcheck
+FPCHECK_RANGE_LANE = $(FPCHECK) compare --def $(firstword $(wildcard $(LANE_RANGE_BUILD)/final.def) $(LANE_RANGE_BUILD)/place.def) \
+  --base-def $(firstword $(wildcard $(LANE_BUILD)/final.def) $(LANE_BUILD)/place.def) --lef $(LANE_MACRO_LEFS)
+FPCHECK_RANGE_TOP = $(FPCHECK) compare --def $(TOP_RANGE_BUILD)/final.def --base-def $(TOP_BUILD)/final.def \
+  --lef $(LANE_MACRO_LEFS) $(TOP_LANE_LEF)
+
+.PHONY: check-floorplan check-floorplan-faults check-floorplan-range
 
 # both levels run, so that one report shows every miss
 check-floorplan: $(LANE_BUILD)/place.odb $(TOP_BUILD)/placed.odb
@@ -24,6 +34,13 @@ check-floorplan: $(LANE_BUILD)/place.odb $(TOP_BUILD)/placed.odb
 	@status=0; \
 	  $(FPCHECK_LANE) > $(FPCHECK_BUILD)/lane.txt || status=1; cat $(FPCHECK_BUILD)/lane.txt; \
 	  $(FPCHECK_TOP) > $(FPCHECK_BUILD)/top.txt || status=1; cat $(FPCHECK_BUILD)/top.txt; \
+	  exit $$status
+
+check-floorplan-range:
+	@mkdir -p $(FPCHECK_RANGE_BUILD)
+	@status=0; \
+	  $(FPCHECK_RANGE_LANE) > $(FPCHECK_RANGE_BUILD)/lane.txt || status=1; cat $(FPCHECK_RANGE_BUILD)/lane.txt; \
+	  $(FPCHECK_RANGE_TOP) > $(FPCHECK_RANGE_BUILD)/top.txt || status=1; cat $(FPCHECK_RANGE_BUILD)/top.txt; \
 	  exit $$status
 
 # $(call fpcheck_fault,CASE,ITEM,FAULT,ARGUMENTS) passes when the check fails ITEM on the case and names FAULT
@@ -51,3 +68,11 @@ check-floorplan-faults:
 	  top --def $(FPCHECK_CASES)/top_groups_swapped.def)
 	$(call fpcheck_fault,top_channel_13um,top-channels,vertical channel of 13.000 um between u_lane4 and u_lane6,\
 	  top --def $(FPCHECK_CASES)/top_channel_13um.def --lef $(FPCHECK_CASES)/wfe_lane_outline.lef)
+	$(call fpcheck_fault,range_row_short,compare-outline,row at 0.540 0.810 of the base is missing,\
+	  compare --def $(FPCHECK_CASES)/range_changed.def --base-def $(FPCHECK_CASES)/range_base.def)
+	$(call fpcheck_fault,range_macro_moved,compare-macros,FIXED at 19.656 103.824 N,\
+	  compare --def $(FPCHECK_CASES)/range_changed.def --base-def $(FPCHECK_CASES)/range_base.def --lef $(LANE_MACRO_LEFS))
+	$(call fpcheck_fault,range_pin_moved,compare-pins,pin bc_key[0]: INPUT SIGNAL M5 (47.040 0.000 47.064 0.084),\
+	  compare --def $(FPCHECK_CASES)/range_changed.def --base-def $(FPCHECK_CASES)/range_base.def)
+	$(call fpcheck_fault,range_strap_moved,compare-grid,VDD: M5 216 + SHAPE STRIPE ( 86382 70608 ) ( 86382 103728 ) of the base is missing,\
+	  compare --def $(FPCHECK_CASES)/range_changed.def --base-def $(FPCHECK_CASES)/range_base.def)

@@ -3,6 +3,7 @@ import argparse
 import fnmatch
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 # targets of the specification, sections Floorplan, Pins, Scan and clock gating and Budgets
@@ -161,7 +162,7 @@ def read_point(tokens, index):
 def read_def(path):
     lines = read_text(path, "DEF").splitlines()
     design = {"units": None, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {},
-              "blockages": [], "sections": set(), "routed_layers": set()}
+              "blockages": [], "specialnets": {}, "vias": {}, "sections": set(), "routed_layers": set()}
     index = 0
     while index < len(lines):
         words = lines[index].replace(";", " ; ").split()
@@ -182,9 +183,9 @@ def read_def(path):
             if len(words) < 12 or words[6] != "DO":
                 raise Unreadable(f"DEF {path}: row at line {index}")
             design["rows"].append({"name": words[1], "site": words[2], "x": float(words[3]), "y": float(words[4]),
-                                   "count_x": int(words[7]), "count_y": int(words[9]),
+                                   "orient": words[5], "count_x": int(words[7]), "count_y": int(words[9]),
                                    "step_x": float(words[11]) if len(words) > 11 else 0.0})
-        elif keyword in {"COMPONENTS", "PINS", "NETS", "BLOCKAGES"}:
+        elif keyword in DEF_SECTIONS:
             statements, index = def_statements(lines, index)
             design["sections"].add(keyword)
             if len(statements) != int(words[1]):
@@ -194,7 +195,7 @@ def read_def(path):
                     DEF_SECTIONS[keyword](design, tokens)
                 except (IndexError, ValueError):
                     raise Unreadable(f"DEF {path}: {keyword} entry '{' '.join(tokens[:8])}'")
-        elif keyword in {"SPECIALNETS", "VIAS", "REGIONS", "GROUPS", "PROPERTYDEFINITIONS", "NONDEFAULTRULES",
+        elif keyword in {"REGIONS", "GROUPS", "PROPERTYDEFINITIONS", "NONDEFAULTRULES",
                          "FILLS", "SCANCHAINS", "STYLES", "PINPROPERTIES"}:
             while index < len(lines) and not lines[index].strip().startswith("END " + keyword):
                 index += 1
@@ -296,7 +297,54 @@ def def_blockages(design, tokens):
     design["blockages"].append(entry)
 
 
-DEF_SECTIONS = {"COMPONENTS": def_components, "PINS": def_pins, "NETS": def_nets, "BLOCKAGES": def_blockages}
+# Special wiring is kept as its segments, each a string of its tokens without the routing status, so
+# that two grids compare as multisets. The net's connections are left out, since they follow the cells.
+SEGMENT_STARTS = {"ROUTED", "FIXED", "COVER"}
+SHAPE_STARTS = {"SHIELD", "RECT", "POLYGON", "VIA"}
+NET_ATTRIBUTES = {"USE": 1, "SOURCE": 1, "WEIGHT": 1, "FIXEDBUMP": 0, "ORIGINAL": 1, "PATTERN": 1, "ESTCAP": 1,
+                  "VOLTAGE": 1, "PROPERTY": 2}
+
+
+def def_specialnets(design, tokens):
+    name = tokens[1]
+    net = {"use": "SIGNAL", "segments": Counter()}
+    index = 2
+    while index < len(tokens) and tokens[index] != "+":
+        index += 1
+    segment = None
+    while index < len(tokens):
+        token = tokens[index]
+        following = tokens[index + 1] if index + 1 < len(tokens) else None
+        if token == "+" and following in NET_ATTRIBUTES:
+            if following == "USE":
+                net["use"] = tokens[index + 2]
+            index += 2 + NET_ATTRIBUTES[following]
+            continue
+        if token == "NEW" or (token == "+" and (following in SEGMENT_STARTS or following in SHAPE_STARTS)):
+            if segment:
+                net["segments"][" ".join(segment)] += 1
+            segment = []
+            if token == "+":
+                index += 1
+                if following in SHAPE_STARTS:
+                    segment.append(following)
+            index += 1
+            continue
+        if segment is None:
+            raise Unreadable(f"special net {name}: '{token}' ahead of its wiring")
+        segment.append(token)
+        index += 1
+    if segment:
+        net["segments"][" ".join(segment)] += 1
+    design["specialnets"][name] = net
+
+
+def def_vias(design, tokens):
+    design["vias"][tokens[1]] = " ".join(tokens[2:])
+
+
+DEF_SECTIONS = {"COMPONENTS": def_components, "PINS": def_pins, "NETS": def_nets, "BLOCKAGES": def_blockages,
+                "SPECIALNETS": def_specialnets, "VIAS": def_vias}
 
 
 # settings, package constants and flow scripts
@@ -983,6 +1031,123 @@ def top_pin_layers(context):
     return not faults, f"{count} south pins, layers {' '.join(sorted(SOUTH_PIN_LAYERS))} in turn", faults
 
 
+# range revision against the base revision
+def compare_pair(context, *sections):
+    layout, base = context.layout(), context.base_layout()
+    layout.need(*sections)
+    base.need(*sections)
+    if layout.scale != base.scale:
+        raise Unreadable(f"units of {layout.scale:g} per micron against the base's {base.scale:g}")
+    return layout, base
+
+
+def differences(found, expected, label, describe):
+    faults = []
+    for key in sorted(set(expected) - set(found)):
+        faults.append(f"{label(key)} of the base is missing")
+    for key in sorted(set(found) - set(expected)):
+        faults.append(f"{label(key)} is not in the base")
+    for key in sorted(set(found) & set(expected)):
+        if found[key] != expected[key]:
+            faults.append(f"{label(key)}: {describe(found[key])}, base {describe(expected[key])}")
+    return faults
+
+
+def compare_outline(context):
+    layout, base = compare_pair(context, "DIEAREA", "ROW")
+    faults = []
+    if layout.die() != base.die():
+        faults.append("die " + " ".join(f"{v:.3f}" for v in layout.die()) + ", base "
+                      + " ".join(f"{v:.3f}" for v in base.die()))
+
+    def rows(side):
+        return Counter((row["y"], row["x"], row["site"], row["orient"], row["count_x"], row["count_y"], row["step_x"])
+                       for row in side.design["rows"])
+    found, expected = rows(layout), rows(base)
+    for row in sorted((expected - found).elements()):
+        faults.append(f"row at {row[1] / base.scale:.3f} {row[0] / base.scale:.3f} of the base is missing or changed")
+    for row in sorted((found - expected).elements()):
+        faults.append(f"row at {row[1] / layout.scale:.3f} {row[0] / layout.scale:.3f} is not in the base")
+    die = layout.die()
+    return not faults, f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {sum(found.values())} rows", faults
+
+
+def block_placement(side):
+    found = {}
+    for name, entry in side.design["components"].items():
+        master = side.masters.get(entry["master"])
+        if master and master["class"] == "BLOCK":
+            found[plain(name)] = (entry["master"], entry["status"], entry["x"], entry["y"], entry["orient"])
+    return found
+
+
+def compare_macros(context):
+    layout, base = compare_pair(context, "COMPONENTS")
+    found, expected = block_placement(layout), block_placement(base)
+    if not expected:
+        raise Unreadable("no macro in the base DEF (their LEF goes to --lef)")
+
+    def describe(entry):
+        master, status, x, y, orient = entry
+        return f"{master} {status} at {x / base.scale:.3f} {y / base.scale:.3f} {orient}"
+    faults = differences(found, expected, lambda name: f"macro {name}", describe)
+    return not faults, f"{len(found)} macros, base {len(expected)}", faults
+
+
+def pin_shapes(side):
+    return {name: (pin["direction"], pin["use"], sorted(pin["shapes"])) for name, pin in side.design["pins"].items()}
+
+
+def compare_pins(context):
+    layout, base = compare_pair(context, "PINS")
+    found, expected = pin_shapes(layout), pin_shapes(base)
+
+    def describe(entry):
+        direction, use, shapes = entry
+        text = " ".join(f"{layer} ({' '.join(f'{v / base.scale:.3f}' for v in rect)})" for layer, rect in shapes)
+        return f"{direction} {use} {text}"
+    faults = differences(found, expected, lambda name: f"pin {name}", describe)
+    return not faults, f"{len(found)} pins, base {len(expected)}", faults
+
+
+def compare_grid(context):
+    layout, base = compare_pair(context, "SPECIALNETS")
+    faults = []
+    segments = 0
+    used = set()
+    for name in sorted(set(layout.design["specialnets"]) | set(base.design["specialnets"])):
+        found = layout.design["specialnets"].get(name)
+        expected = base.design["specialnets"].get(name)
+        if found is None or expected is None:
+            faults.append(f"net {name} {'of the base is missing' if found is None else 'is not in the base'}")
+            continue
+        if found["use"] != expected["use"]:
+            faults.append(f"net {name} is {found['use']}, base {expected['use']}")
+        for segment in sorted((expected["segments"] - found["segments"]).elements()):
+            faults.append(f"{name}: {segment} of the base is missing")
+        for segment in sorted((found["segments"] - expected["segments"]).elements()):
+            faults.append(f"{name}: {segment} is not in the base")
+        segments += sum(found["segments"].values())
+        vias = set(layout.design["vias"]) | set(base.design["vias"])
+        used |= {word for segment in found["segments"] for word in segment.split() if word in vias}
+    for via in sorted(used):
+        if layout.design["vias"].get(via) != base.design["vias"].get(via):
+            faults.append(f"via {via}: {layout.design['vias'].get(via, 'not defined')}, "
+                          f"base {base.design['vias'].get(via, 'not defined')}")
+    if not segments and not faults:
+        faults.append("no special wiring")
+    nets = " ".join(sorted(layout.design["specialnets"]))
+    return not faults, f"nets {nets}, {segments} wire and via segments, {len(used)} generated vias", faults
+
+
+COMPARE_ITEMS = {
+    "compare-outline": compare_outline,
+    "compare-macros": compare_macros,
+    "compare-pins": compare_pins,
+    "compare-grid": compare_grid,
+}
+
+
 LANE_ITEMS = {
     "lane-utilization": lane_utilization,
     "lane-pins": lane_pins,
@@ -1034,6 +1199,10 @@ class Context:
         masters, sites = self.load("lef", lambda: read_lef(self.args.lef))
         return self.load("def", lambda: Layout(read_def(self.given("def_file")), masters, sites))
 
+    def base_layout(self):
+        masters, sites = self.load("lef", lambda: read_lef(self.args.lef))
+        return self.load("base_def", lambda: Layout(read_def(self.given("base_def")), masters, sites))
+
     def settings(self):
         return self.load("settings", lambda: read_settings(self.given("settings")))
 
@@ -1058,9 +1227,10 @@ class Context:
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a placed level and its flow settings to the floorplan and scan targets.")
-    parser.add_argument("level", choices=["lane", "top"])
+    parser = argparse.ArgumentParser(description="Holds a placed level and its flow settings to the floorplan and scan targets, or a revision's layout to the base revision's.")
+    parser.add_argument("level", choices=["lane", "top", "compare"])
     parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--base-def", help="the base revision's DEF, for compare")
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--chains")
     parser.add_argument("--settings")
@@ -1070,7 +1240,7 @@ def main():
     parser.add_argument("--only", action="append", help="run the named item only (repeatable)")
     args = parser.parse_args()
 
-    items = LANE_ITEMS if args.level == "lane" else TOP_ITEMS
+    items = {"lane": LANE_ITEMS, "top": TOP_ITEMS, "compare": COMPARE_ITEMS}[args.level]
     names = args.only or list(items)
     unknown = [name for name in names if name not in items]
     if unknown:
