@@ -4,8 +4,9 @@ OWN_CASES = tests/cases/own_checks
 LANE_BUILD ?= build/lane
 TOP_BUILD ?= build/top
 TOP_LANE_LEF ?= $(TOP_BUILD)/wfe_lane.lef
+OWN_RTL ?= rtl
 
-.PHONY: own-checks own-faults check-scan check-reset-x check-flat-timing check-vt-share check-ir-share
+.PHONY: own-checks own-checks-range own-faults check-scan check-reset-x check-flat-timing check-vt-share check-ir-share
 
 # $(call own_judge,REPORT,COMMAND) runs a check into its report, shows it and fails on any FAIL or a missing count
 define own_judge
@@ -33,7 +34,7 @@ OWN_TOP_DB ?= $(firstword $(wildcard $(addprefix $(TOP_BUILD)/,final.odb eco.odb
   $(TOP_BUILD)/placed.odb)
 SCAN_MODELS = tb/cells/ICGx2_ASAP7_75t_L.sv macros/fakeregfile_128x64.sv
 scan_shift = python3 scripts/scan_shift.py $(1) --liberty $(LANE_SLOW_LIBS) --models $(SCAN_MODELS) \
-  --package rtl/wfe_pkg.sv
+  --package $(OWN_RTL)/wfe_pkg.sv
 
 $(OWN_BUILD)/scan/wfe_lane.v: $(OWN_LANE_DB) scripts/scan_shift.tcl
 	@mkdir -p $(@D)
@@ -59,7 +60,7 @@ reset_x = printf '%s\n' $(call RESET_X_RTL,$(1)) macros/fakeregfile_128x64.sv sc
 
 check-reset-x:
 	@mkdir -p $(OWN_BUILD)/reset_x
-	$(call own_judge,$(OWN_BUILD)/reset_x/report.txt,$(call reset_x,rtl,$(OWN_BUILD)/reset_x))
+	$(call own_judge,$(OWN_BUILD)/reset_x/report.txt,$(call reset_x,$(OWN_RTL),$(OWN_BUILD)/reset_x))
 
 # flat timing of the top with the eight lanes, from both levels' final netlists and parasitics
 FLAT_LANE_NETLIST ?= $(LANE_BUILD)/final.v
@@ -67,10 +68,16 @@ FLAT_LANE_SPEF ?= $(LANE_BUILD)/final.spef
 FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 FLAT_TOP_SPEF ?= $(TOP_BUILD)/final.spef
 FLAT_MODES = func shift
-flat_timing = FLAT_TECH_LEF=$(LANE_TECH_LEF) FLAT_LEFS="$(LANE_CELL_LEFS) $(LANE_MACRO_LEFS)" \
+FLAT_TOP_DB ?= $(TOP_BUILD)/final.odb
+# the top's port budgets, written from a session of the top with its lanes' timing views
+flat_sdc = FLAT_LANE_LIB=$(TOP_LANE_LIB) FLAT_TOP_DB=$(FLAT_TOP_DB) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_SLOW_LIBS="$(LANE_SLOW_LIBS)" FLAT_MACRO_LIBS="$(LANE_MACRO_LIBS)" FLAT_SDC=$(2) \
+  FLAT_WRITTEN_SDC=$(OWN_BUILD)/flat/wfe_top_$(1).sdc MODE=$(1) $(PNR) scripts/flat_sdc.tcl \
+  > $(OWN_BUILD)/flat/sdc_$(1).log 2>&1 || { tail -5 $(OWN_BUILD)/flat/sdc_$(1).log; false; }
+flat_timing = $(call flat_sdc,$(1),$(2)) && FLAT_TECH_LEF=$(LANE_TECH_LEF) FLAT_LEFS="$(LANE_CELL_LEFS) $(LANE_MACRO_LEFS)" \
   FLAT_SLOW_LIBS="$(LANE_SLOW_LIBS)" FLAT_FAST_LIBS="$(LANE_FAST_LIBS)" FLAT_MACRO_LIBS="$(LANE_MACRO_LIBS)" \
   FLAT_LANE_NETLIST=$(OWN_BUILD)/flat/wfe_lane.v FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
-  FLAT_TOP_NETLIST=$(OWN_BUILD)/flat/wfe_top.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SDC=$(2) \
+  FLAT_TOP_NETLIST=$(OWN_BUILD)/flat/wfe_top.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SDC=$(OWN_BUILD)/flat/wfe_top_$(1).sdc \
   FLAT_THREADS=$(FLOW_THREADS) \
   MODE=$(1) $(PNR) scripts/flat_timing.tcl
 
@@ -111,6 +118,17 @@ check-ir-share:
 own-checks:
 	@status=0; for check in scan reset-x flat-timing vt-share ir-share; do \
 	  $(MAKE) --no-print-directory check-$$check || status=1; done; exit $$status
+
+# The range revision's checks are these targets on its folders, its patched RTL and its sign-off reports.
+# They run in one second make with -k rather than through own-checks, because make does not hand the
+# -o of the range folders' start stages down to a third. The final databases are named, so that a
+# missing one fails rather than sends make back to a top floorplan of its own.
+own-checks-range:
+	+@$(range_make) -k OWN_BUILD=$(RANGE_BUILD)/own OWN_RTL=$(RANGE_BUILD)/rtl \
+	  OWN_LANE_DB=$(LANE_RANGE_BUILD)/final.odb OWN_TOP_DB=$(TOP_RANGE_BUILD)/final.odb \
+	  VT_LANE_DEF=$(LANE_RANGE_BUILD)/final.def VT_TOP_DEF=$(TOP_RANGE_BUILD)/final.def \
+	  IR_LANE_REPORT=build/signoff/wfe_lane-range/report.json IR_TOP_REPORT=build/signoff/wfe_top-range/report.json \
+	  check-scan check-reset-x check-flat-timing check-vt-share check-ir-share
 
 # each check on its bad input
 own-faults: $(OWN_BUILD)/scan/wfe_lane.v $(OWN_BUILD)/flat/wfe_lane.v $(OWN_BUILD)/flat/wfe_top.v
