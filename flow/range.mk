@@ -18,7 +18,8 @@ range_make = $(MAKE) --no-print-directory LANE_BUILD=$(LANE_RANGE_BUILD) LANE_RT
 
 .PHONY: rtl-range synth-lane-range import-lane-range place-lane-range cts-lane-range route-lane-range \
   final-lane-range views-lane-range check-lane-range equiv-lane-range early-lane-range signoff-lane-range \
-  eco-top-range final-top-range signoff-top-range ci-function-range clean-range
+  eco-top-range final-top-range signoff-top-range ci-function-range ci-function-range-lane ci-function-range-top \
+  clean-range
 
 # the rules below belong to the first make only; the second one runs the base rules on the range folders
 ifneq ($(LANE_BUILD),$(LANE_RANGE_BUILD))
@@ -114,11 +115,16 @@ signoff-top-range: final-top-range
 	$(SIGNOFF) run signoff/wfe_top_range.toml -j $(SIGNOFF_JOBS)
 
 # functional checks of the range revision on the patched copy, for CI
-ci-function-range: $(RANGE_BUILD)/patched.txt
+# CI runs the lane's, where the patch lies; the top's run in the whole sign-off, to keep CI near 20 minutes
+ci-function-range-lane: $(RANGE_BUILD)/patched.txt
 	$(SIGNOFF) run signoff/wfe_lane_range.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(RANGE_BUILD)/ci-lane
+
+ci-function-range-top: $(RANGE_BUILD)/patched.txt
 	$(SIGNOFF) run signoff/wfe_top_range.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(RANGE_BUILD)/ci-top
+
+ci-function-range: ci-function-range-lane ci-function-range-top
 
 clean-range:
 	rm -rf $(RANGE_BUILD) $(LANE_RANGE_BUILD) $(TOP_RANGE_BUILD)

@@ -10,17 +10,22 @@ BENCH_PERIOD_NS ?= 1.0
 BENCH_RANDOM_STARTS ?= 1 2 3
 DEQUE_DEPTH ?= 11
 
-# a run is NAME or NAME:SEED; the verdict is the last line before the simulator's own closing lines
-bench_plusargs = +test=$$(echo $$run | cut -d: -f1) $$(echo $$run | cut -s -d: -f2 | sed 's/^/+seed=/')
+# the verdict is the last line before the simulator's own closing lines
+# a run is [SUITE/]NAME[:SEED]
+bench_plusargs = $$(echo $$run | cut -s -d/ -f1 | sed "s/^/+suite=/") +test=$$(echo $$run | cut -d: -f1 | sed "s|.*/||") \
+  $$(echo $$run | cut -s -d: -f2 | sed "s/^/+seed=/")
 bench_verdict = $$(grep -v '^- ' $(1) | tail -n 1 || true)
 bench_judge = printf '%-28s %8s  %s\n' "$(1)" "$(2)" "$$verdict"; [ "$$verdict" = "BENCH PASS" ] || failed=1
 
-.PHONY: cases sim sim-four-state sim-park-bound-fault FORCE
+.PHONY: cases cases-range sim sim-range sim-four-state sim-park-bound-fault FORCE
 
 FORCE:
 
 cases:
 	python3 model/gen_cases.py --out tests/cases --deque-depth $(DEQUE_DEPTH)
+
+cases-range:
+	python3 model/gen_cases.py --revision range --out tests/cases/range --deque-depth $(DEQUE_DEPTH)
 
 # the file list is rewritten only when it changes, so a change of BENCH_RTL rebuilds the testbench
 $(BENCH_DIR)/files.f: FORCE
@@ -35,7 +40,7 @@ $(BENCH_DIR)/obj/wfe_tb: $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_TB)
 
 sim: $(BENCH_DIR)/obj/wfe_tb
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_DIR)/$$(echo $$run | tr : -).log; \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr :/ --).log; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_DIR)/obj/wfe_tb $(bench_plusargs) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || true; \
 	  seconds=$$(awk "BEGIN { printf \"%.2f\", $$(date +%s.%N) - $$start }"); \
@@ -45,7 +50,7 @@ sim: $(BENCH_DIR)/obj/wfe_tb
 
 sim-four-state: $(BENCH_DIR)/files.f
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_DIR)/four-state-$$(echo $$run | tr : -).log; \
+	  log=$(BENCH_DIR)/four-state-$$(echo $$run | tr :/ --).log; \
 	  $(call sim_four_state,$(BENCH_DIR)/files.f,wfe_tb,$(bench_plusargs) +period_ns=$(BENCH_PERIOD_NS)) \
 	    > $$log 2>&1 || true; \
 	  verdict="$(call bench_verdict,$$log)"; \
@@ -67,3 +72,12 @@ sim-park-bound-fault:
 	  || true
 	@grep -q 'past its bound of 1' build/sim-park-fault/*.log \
 	  && echo "the parking queue's bound fails at one beat, as it must"
+
+# the range revision's runs, on its patched copies of the RTL and the testbench
+RANGE_BENCH_RUNS ?= workload stalls boundaries overflow range/rate range/banks range/walks range/deque \
+  range/keys range/mixed:1 range/mixed:2 range/reset
+
+sim-range: rtl-range
+	+@$(MAKE) --no-print-directory sim BENCH_DIR=build/sim-range BENCH_RUNS='$(RANGE_BENCH_RUNS)' \
+	  BENCH_RTL='$$(RANGE_LANE_RTL) macros/fakeregfile_128x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv' \
+	  BENCH_TB='$(addprefix build/range/,$(BENCH_TB))'
