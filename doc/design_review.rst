@@ -7,7 +7,9 @@ who read only the requirements and the plan. They worked concrete cases through
 it, recomputed its budgets and reported only faults that they could show. The
 DR findings come from that review. A second review of the fixed plan, with the
 range revision, gave the SR findings. A review of the landed base revision gave
-the LR findings. The plan and the specification carry the fixes.
+the LR findings, and a review of the range revision's specification before its
+RTL, by a reviewer who read only the requirements and the specification, gave
+the RR findings. The plan and the specification carry the fixes.
 
 Testbench runs are named by their plusargs. Every testbench run passes on the
 design as it stands with the testbench and cases of commit 85af295. A run that
@@ -194,3 +196,93 @@ has not been made yet, or has not passed, is marked open.
        behind the strip, chains walked by gated branch.
      - Run record Top hold repair and the top's whole sign-off
      - passes, 4,554 hold cells in the routed top
+   * - RR-1
+     - A walking kind 3 beat waits for the lane enable, which waits for the
+       walk to end, so every walk hangs the engine.
+     - high
+     - A walking beat's compare, address and reads step every cycle; the lane
+       enable moves beats between stages only.
+     - ``+suite=range +test=walks``, ``+test=banks``
+     - open until the range RTL passes
+   * - RR-2
+     - With DEQUE_DEPTH 8, keys 1 to 17 and values 18 - key, MAX for key 10
+       reads 16 where the rule gives 15, because the deque still holds rows
+       before e - DEQUE_DEPTH + 1.
+     - high
+     - The select of each row drops candidates before max(h, e - DEQUE_DEPTH
+       + 1).
+     - ``+suite=range +test=deque``
+     - open until the range RTL passes
+   * - RR-3
+     - If the held-beat sequencer stopped on the lane enable, a peer group's
+       middle beats would never be sent and the engine would hang.
+     - medium
+     - Sequencer, parking queue and FIFO read side never stop on the lane
+       enable.
+     - ``+suite=range +test=mixed`` with seeds 1 and 2, ``+test=stalls``
+     - open until the range RTL passes
+   * - RR-4
+     - A partition starting inside a beat leaves the next beat's first window
+       in the previous partition (COUNT 5 for 1).
+     - medium
+     - Stage-7 cycles from the last continuing row; the next window starts at
+       the new partition.
+     - ``+suite=range +test=banks``, ``+suite=range +test=mixed``
+     - open until the range RTL passes
+   * - RR-5
+     - The three-beat skid takes 1,197 flops, the whole 8% allowance, and the
+       flop estimate of 8,000 is low.
+     - medium
+     - Skid kept (SR-1); estimates recounted, about 9,300 flops in 12 chains;
+       utilization measured against 55%.
+     - Range lane's floorplan check and scan shift, range lane's utilization
+     - open until the range RTL passes
+   * - RR-6
+     - The high sum bits of a row of the beat itself are read from the key
+       macro before that row is written, which sets the inexact bit on an
+       exact sum.
+     - medium
+     - The register takes the beat's own high bits for its rows.
+     - ``+suite=range +test=keys``, ``+suite=range +test=banks``
+     - open until the range RTL passes
+   * - RR-7
+     - Keys rising by one with an offset of 507 or more take two cycles a
+       beat, not three.
+     - low
+     - Rates stated for both cases.
+     - ``+suite=range +test=rate``
+     - open until the range RTL passes
+   * - RR-8
+     - The 129-cycle bound on a beat's stay in stage 7 contradicts waiting
+       for the result side.
+     - low
+     - The bound covers the walk only.
+     - ``+suite=range +test=walks``
+     - open until the range RTL passes
+   * - RR-9
+     - A kind 3 lane slows every lane, so ROWS lanes keep one beat a cycle
+       only when no lane runs a peer-bounded frame.
+     - low
+     - Condition stated in the specification.
+     - ``+test=workload`` on the range RTL
+     - open until the range RTL passes
+   * - RR-10
+     - The list of changed units leaves out the configuration decoder and the
+       result unit.
+     - low
+     - Both listed.
+     - Range RTL patch
+     - open until the range RTL passes
+   * - RR-11
+     - ROW_NUMBER with kind 3 in the base revision is both ignored and an
+       error.
+     - low
+     - Kind 3 is an error with every function in the base revision.
+     - ``+test=queries`` (base)
+     - passes
+   * - RR-12
+     - The interface's inexact bit omits kind 3 SUM past signed 64 bits.
+     - low
+     - Cause added.
+     - ``+suite=range +test=keys``
+     - open until the range RTL passes

@@ -87,7 +87,7 @@ early-lane-range: $(LANE_RANGE_BUILD)/pdn.odb
 
 signoff-lane-range: $(LANE_RANGE_BUILD)/pdn.odb
 	+@$(range_make) final-lane views-lane
-	$(SIGNOFF) run signoff/wfe_lane_range.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/wfe_lane_range.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Top ECO: the frozen top's final database with the range lanes' views. Its abstract must equal the
 # base lane's, since the top's database holds the base lane's. The base cells are locked while the
@@ -112,7 +112,7 @@ final-top-range: $(TOP_RANGE_BUILD)/eco.odb
 	+@$(range_make) final-top gds-top
 
 signoff-top-range: final-top-range
-	$(SIGNOFF) run signoff/wfe_top_range.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/wfe_top_range.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # functional checks of the range revision on the patched copy, for CI
 # CI runs the lane's, where the patch lies; the top's run in the whole sign-off, to keep CI near 20 minutes

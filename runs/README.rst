@@ -140,6 +140,37 @@ as the layout reports it (cells, taps and macros over the core).
      - 6,295 (M4.W.3, tool row)
      - drop 1.89%
 
+   * - `top_hold`_
+     - 57229a7
+     - top
+     - detailed route, repair on extracted wires
+     - +62.7 (flow)
+     - 0
+     - +10.4 (flow)
+     - 0
+     - 0
+     - hold cells 10,130 to 3,899
+   * - `closure_signoff`_ (lane)
+     - e55d063
+     - lane
+     - whole sign-off, PASS
+     - +104.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 51.68%
+   * - `closure_signoff`_ (top)
+     - 190eeb2
+     - top
+     - whole sign-off, PASS
+     - +72.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - drop 1.89%, 4,554 hold cells
+
 .. _lane_deque_depth: lane_deque_depth.rst
 .. _lane_outline: lane_outline.rst
 .. _lane_routing: lane_routing.rst
@@ -150,3 +181,5 @@ as the layout reports it (cells, taps and macros over the core).
 .. _top_signoff_1: top_signoff_1.rst
 .. _own_checks: own_checks.rst
 .. _top_signoff_2: top_signoff_2.rst
+.. _top_hold: top_hold.rst
+.. _closure_signoff: closure_signoff.rst

@@ -17,16 +17,16 @@ wfe_lane-base,wire_length_um,258149
 wfe_top-base,bench_beats_per_cycle,1
 wfe_top-base,bench_cycles,2368
 wfe_top-base,bench_latency_cycles,11
-wfe_top-base,cell_area_um2,5150.92
+wfe_top-base,cell_area_um2,4659.13
 wfe_top-base,core_area_um2,86369.4
 wfe_top-base,die_area_um2,152827
 wfe_top-base,excepted_endpoints,216
 wfe_top-base,exceptions,10
-wfe_top-base,hold_slack_ns,0.011398
+wfe_top-base,hold_slack_ns,0.010052
 wfe_top-base,max_delays_ns,1
 wfe_top-base,period_ns,1
-wfe_top-base,power_mw,546.251
-wfe_top-base,setup_slack_ns,0.057587
-wfe_top-base,synth_cells,16810
+wfe_top-base,power_mw,547.846
+wfe_top-base,setup_slack_ns,0.072119
+wfe_top-base,synth_cells,16806
 wfe_top-base,timed_endpoints,37021
-wfe_top-base,wire_length_um,944652
+wfe_top-base,wire_length_um,953956

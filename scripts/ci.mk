@@ -1,6 +1,7 @@
 # continuous integration and the whole sign-off
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 REV ?= base
 
 .PHONY: ci ci-function ci-early signoff signoff-lane signoff-top
@@ -21,43 +22,22 @@ ci: ci-function ci-function-range-lane sim sim-park-bound-fault ci-flow ci-early
 
 # whole sign-off: the lane first, since the top's check of levels reads the lane's report
 signoff-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/wfe_lane_ss.lib
-	$(SIGNOFF) run signoff/wfe_lane.toml -D rev=$(REV) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/wfe_lane.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(TOP_BUILD)/final.gds
-	$(SIGNOFF) run signoff/wfe_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/wfe_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Every level of both revisions and the project's own checks run, so that one pass shows every miss. The
-# range revision's levels start from the base revision's databases, so they come after them.
+# lanes of both revisions are signed off side by side, then the tops, whose check of levels reads the lanes'
+# reports. SIGNOFF_FLAGS=--record refreshes runs/signoff.csv.
 signoff:
 	@status=0; \
-	  $(MAKE) signoff-lane || status=1; \
-	  $(MAKE) signoff-top || status=1; \
-	  $(MAKE) signoff-lane-range || status=1; \
-	  $(MAKE) signoff-top-range || status=1; \
+	  $(MAKE) -k -j 2 signoff-lane signoff-lane-range || status=1; \
+	  $(MAKE) -k -j 2 signoff-top signoff-top-range || status=1; \
 	  $(MAKE) own-checks || status=1; \
-	  $(MAKE) check-drc-markers || status=1; \
 	  $(MAKE) own-checks-range || status=1; \
 	  $(MAKE) check-floorplan-range || status=1; \
-	  $(MAKE) check-drc-markers LANE_BUILD=$(LANE_RANGE_BUILD) TOP_BUILD=$(TOP_RANGE_BUILD) REV=range || status=1; \
 	  exit $$status
-
-# The top's drc check reads the frame-buffer macros, which have no layout, as empty cells inside the
-# lane's GDS, while the lane's own check takes them as their LEF pins. This check holds every M4
-# width marker of the top's report to the macros' M4 supply pins, where the lane's grid lands its vias.
-DRC_MARKERS = python3 scripts/drc_macro_markers.py --rule M4.W.3 --top-def $(TOP_BUILD)/final.def \
-  --block-def $(LANE_BUILD)/final.def --block wfe_lane --macro-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-  --macro fakeregfile_128x64 --layer M4
-
-.PHONY: check-drc-markers check-drc-markers-fault
-
-check-drc-markers:
-	$(DRC_MARKERS) --report build/signoff/wfe_top-$(REV)/drc/violations.txt
-
-# passes only when the check fails on a report with one marker moved off its pin
-check-drc-markers-fault:
-	@if $(DRC_MARKERS) --report tests/cases/drc_markers/moved_marker.txt; then \
-	  echo "check-drc-markers passed a marker off the pins"; exit 1; fi
-	@echo "check-drc-markers fails on a marker off the pins, as it must"
 
 # Hand-off of both revisions. Beside the views that signoff-lane-views and handoff-top write, each level
 # gets its final database and DEF, and from its sign-off run the constraints as applied in each mode and

@@ -17,24 +17,25 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures of the base revision. The lane's come from its whole sign-off run
-(`runs/lane_signoff_2.rst`, layout of 5d451e2), the top's from its whole sign-off run
-(`runs/top_signoff_2.rst`, layout of 6e1be02), and the bench figures from both.
+Figures of the base revision, from the whole sign-off runs of both levels
+(`runs/closure_signoff.rst`: the lane on the layout of e55d063, the top on that of 190eeb2)
+and the project's own checks on the same layouts.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
 | Sustained throughput (`+test=workload`) | 1 beat per cycle | 1.0 | 1.0 |
 | Latency, ROWS frames | at most 15 cycles | 11 | 11 |
-| Setup slack at SS, both modes | at least 0 | +97.9 ps | +57.6 ps |
-| Hold slack at FF, both modes | at least 0 | +10.4 ps | +11.4 ps |
-| Flat timing of the top with eight lanes (`make check-flat-timing`) | at least 0 | | setup +51.4 ps, hold +8.8 ps |
-| Static IR drop | lane 1.0%, top 2.0% | 0.28% | 1.89% (2.16% with the lane's) |
-| SLVT share (`make check-vt-share`) | at most 28% of cells | 0.9% | 0.8% |
-| Utilization with the range logic | 55% | 54.88% (51.96% base) | |
-| Channels between lanes, outline | at most 12 um, 3:2 | | 11.88 um, 478.9 x 319.1 um |
-| Scan chains (`make check-scan`) | at most 800 flops | 12 x 652 | 10 x 646 |
-| Cells at synthesis | about 26,000 and 17,000 | 26,554 | 16,810 |
-| Sign-off verdict | SIGNOFF PASS | PASS | not signed off: drc open (a `tool:` row) |
+| Setup slack at SS, both modes | at least 0 | +104.7 ps | +72.1 ps |
+| Hold slack at FF, both modes | at least 0 | +10.9 ps | +10.1 ps |
+| Flat timing of the top with eight lanes (`make check-flat-timing`) | at least 0 | | setup +66.3 ps, hold +10.7 ps |
+| Static IR drop | lane 1.0%, top 2.0%, 3% together | 0.45% | 1.89% (2.25% with the lane's) |
+| SLVT share (`make check-vt-share`) | at most 28% of cells | 1.3% | 1.1% |
+| Utilization | 55% with the range logic | 51.68% base | |
+| Outline | lane 15,290 um^2, top 152,830 um^2, 3:2 | 110.808 x 137.97 um | 478.872 x 319.14 um, channels 11.88 um |
+| Scan chains (`make check-scan`) | at most 800 flops | 12 x 620 | 10 x 646 |
+| Cells at synthesis | estimates of about 26,000 and 17,000 | 26,055 | 16,806 |
+| Hold delay cells in the routed top | | | 4,554 (10,130 before) |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS |
 
 ## Required tools
 
@@ -56,22 +57,16 @@ four main tools is kept in `tools/`.
 
 ## Status
 
-The RTL of the base revision is frozen at c0a2168. The lane is signed off (SIGNOFF PASS). The top is not signed off. Its whole run passed every
-check but drc; it also recorded ir as failed, only because the first run's pending rows for the
-drop were still listed, and a rerun of power and ir on the same layout passed after they were
-removed (`runs/top_signoff_2.rst`). The drc check of the top finds 6,295 M4 width markers,
-every one on an M4 supply pin of a frame-buffer macro inside a lane, where the lane's grid
-lands its vias on the kit's 96 nm rails. The lane's own drc takes the macro, which has no
-layout, as its LEF pins and passes the same shapes, while the top reads the macro's empty cell
-inside the lane's GDS. That row stands in `signoff/pending` as a fault of the sign-off
-command, and `make check-drc-markers` stands in for it by holding every marker of that rule
-to the macros' supply pins. A via with a legal M4 pad would remove the markers from the layout
-as well and has not been tried. The project's own checks pass (`runs/own_checks.rst`).
+The RTL of the base revision was frozen at c0a2168 and changed once after it, for a review
+finding (doc/spec.rst, section RTL freeze): the parking queue of each lane holds two beats, not
+four, and DEQUE_DEPTH is 11. Both levels of the base revision are signed off (SIGNOFF PASS) and
+the project's own checks pass on the same layouts (`runs/closure_signoff.rst`). The range
+revision is being built as a patch on the frozen design (`eco/range/`).
 
-Known weaknesses: entries 2 and 3 of each lane's 4-entry parking queue are never used, since
-the stall loop admits at most two beats after `hold_req` rises, and two mutants of the lane
-(a parking-queue bit and a bit of the held-beat counter) cannot be caught for that reason or
-because a peer group would need 2^33 beats. The key macros are written but not read in the
-base revision. Results that touch the frame-buffer macros rest on its typical-only timing view
-with a 10% derate and are estimates. The lane's hold slack at FF is +10.4 ps alone and +8.8 ps in flat timing. The range revision
-is not built yet.
+Known weaknesses: results that touch the frame-buffer macros rest on its typical-only timing
+view with a 10% derate and are estimates. Hold at FF is about +10 ps at both levels, and the
+top's repair keeps 25 ps more on paths into the lanes because sign-off's extraction reads the
+lanes' clock wires slower than the flow's. The ingress inputs still take about 1,600 of the
+top's hold cells, since a port budget's reference pin earns no credit for the common clock path.
+The key macros are written but not read in the base revision. The lane's DRC pass rests on the
+sign-off command's sampled windows.
