@@ -38,15 +38,20 @@ column c from the west, and their result groups lie under that column.
 
 Clock, reset, mode and scan pins (``clk``, ``scan_clk``, ``rst_n``,
 ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``) enter on the west edge,
-near its south end. The north and east edges carry no pins. The planned
-outline is about 435.5 x 290.3 um, a 3:2 rectangle with its long edge south.
-It is fixed with the lane outline at RTL freeze.
+near its south end. The north and east edges carry no pins. The outline is
+478.872 x 319.14 um, a 3:2 rectangle with its long edge south, fixed with the
+lane outline of 110.808 x 137.97 um at RTL freeze. The pin order and shapes
+are those of the LEF view, and both revisions have the same ones.
 
 Port timing budgets
 ===================
 
 Budgets are counted from the mean arrival of the clock at the block's
-registers, which its Liberty view carries. Minimum delays are 0 ps.
+registers, which its Liberty view carries. Minimum delays are 0 ps. At SS the
+clock reaches the top's registers 415 ps after the ``clk`` pin on average
+(253 ps at FF), with 14 ps of skew, and the registers at the ports lie within
+10 ps of that mean. The lanes' registers close 77 to 186 ps after the top's,
+on a clock branch of their own, which the block's timing views include.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +135,9 @@ Power
 The block's supply pins are its M9 straps (vertical) over M8 straps
 (horizontal). It is designed to be fed from the die's power bumps, microbumps
 on a 40 um grid with VDD and VSS in a checkerboard, taken as its feed points.
-Static IR drop at SS is at most 3% of the supply in total. The top level takes
+The feed points used for the block's drop analysis are listed in
+``flow/top/bump_sources.toml``, 48 for each supply, one for each M9 strap under
+a bump's 16 um pad. Static IR drop at SS is at most 3% of the supply in total. The top level takes
 2.0% (12.6 mV) from the bumps to the lanes' pins and its own cells, and each
 lane 1.0% (6.3 mV) from its M6 pins. The die's grid above the bumps is outside
 this share. Each of the 64 frame-buffer macros is taken at 1.2 mW, 76.8 mW in
@@ -151,7 +158,7 @@ revisions.
    * - View
      - Content
    * - LEF
-     - Outline (first estimate about 100 x 124 um), signal pins on the south
+     - Outline 110.808 x 137.97 um, signal pins on the south
        edge on M3 and M5, supply pins on M6, routing obstruction on M1 to M6.
        M7 is left free for the top's wires to the north lanes.
    * - Liberty
@@ -196,3 +203,36 @@ Ties and drives
    * - ``mN_axis_tready``
      - Driven for every stream. A stream whose results are not used must
        still be accepted, so its ``tready`` is tied to 1.
+
+Revisions and deliverables
+==========================
+
+Two revisions are delivered side by side, because the range revision awaits
+approval of its null and overflow rules. The base revision supports ROWS
+frames and RANGE frames bounded by peers (frame kinds 0 to 2) and reports a
+configuration error for kind 3. The range revision adds kind 3, RANGE BETWEEN
+offset PRECEDING AND CURRENT ROW (specification, section Range revision). Its
+RTL is the base RTL with the patch in ``eco/range/``, and its layouts are built
+on the base revision's databases, so outlines, pins, pin order, macro
+placement and power grid are identical (``make check-floorplan-range``
+compares them). A ROWS workload runs at the same rate in both revisions; a
+kind 3 lane slows every lane while its heads walk.
+
+``make handoff`` writes each level of each revision into its own folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Folder
+     - Content
+   * - ``build/handoff/lane``, ``build/handoff/top``
+     - Base revision
+   * - ``build/handoff/lane_range``, ``build/handoff/top_range``
+     - Range revision
+
+Each folder holds the final database and DEF, GDS, LEF, Liberty at SS, TT and
+FF, the routed netlist, SPEF, the SDC of the flow and the constraints of each
+mode and corner as the sign-off applied them, the setup and hold reports at
+SS and FF in both modes and the drop report of each supply net from the
+sign-off run, with a SHA256SUMS file.
