@@ -14,6 +14,22 @@ wfe_lane-base,setup_slack_ns,0.104708
 wfe_lane-base,synth_cells,26055
 wfe_lane-base,timed_endpoints,31582
 wfe_lane-base,wire_length_um,258149
+wfe_lane-range,bench_beats_per_cycle,1
+wfe_lane-range,bench_cycles,2368
+wfe_lane-range,bench_latency_cycles,11
+wfe_lane-range,bench_range_beats_per_cycle,0.339169
+wfe_lane-range,cell_area_um2,6952.92
+wfe_lane-range,core_area_um2,15020.7
+wfe_lane-range,die_area_um2,15288.2
+wfe_lane-range,excepted_endpoints,0
+wfe_lane-range,exceptions,2
+wfe_lane-range,hold_slack_ns,0.010098
+wfe_lane-range,period_ns,1
+wfe_lane-range,power_mw,68.5858
+wfe_lane-range,setup_slack_ns,0.042339
+wfe_lane-range,synth_cells,34371
+wfe_lane-range,timed_endpoints,37994
+wfe_lane-range,wire_length_um,349544
 wfe_top-base,bench_beats_per_cycle,1
 wfe_top-base,bench_cycles,2368
 wfe_top-base,bench_latency_cycles,11
