@@ -478,10 +478,11 @@ cycles. The specification, section Flow control, gives the depths.
 
 In the range revision ``hold_req`` has one cause, the lane's input skid of
 three beats. It is 1 in the cycles after an edge after which the skid holds a
-beat, and the conditions above drop the lane's own enable instead, which holds
-the stages behind the skid. The lane still takes beats at the edge at which
-``hold_req`` rises and at the two edges after it, and the skid and the input
-register hold them.
+beat, and the conditions above, with the FIFO counted as the specification
+gives in section Range revision, drop the lane's own enable instead, which
+holds the input register and the stages after it. The lane still takes beats
+at the edge at which ``hold_req`` rises and at the two edges after it, and the
+skid and the input register hold them.
 
 The lane offers results from its output register. A result transfers at an
 edge at which ``res_valid`` and ``res_ready`` are both 1, and the output
@@ -504,8 +505,9 @@ Where requests meet
    * - Two frame-buffer reads for one bank in one cycle
      - Never arise. The heads of a kind 1 beat are consecutive rows in four
        banks. The range revision's head walk reads the keys of four
-       consecutive rows and the running sums of the four rows before them,
-       each set in four banks, however far apart the beat's heads are.
+       consecutive rows and, one cycle later, the running sums of the four
+       rows from the row before them, each set in four banks, however far
+       apart the beat's heads are.
    * - Frame-buffer read during a stall
      - The read enable is 0 and the macro holds its read data, so the stalled
        beat keeps the value it read. In the range revision the read enables
@@ -513,11 +515,11 @@ Where requests meet
        a beat is walking.
    * - Head walk read and the walking beat's own write (range revision)
      - Both take place at the edge at which the beat enters stage 7, and the
-       read returns the old words. Window rows of the beat itself take their
-       keys and running sums from the beat's registers.
+       read returns the old words. Window rows of the beat itself count as
+       not below, so no result uses those words.
    * - Head walk against ``stall`` (range revision)
      - The walk never stops on ``stall`` or on the lane's own enable. It ends
-       within 129 cycles of the beat entering stage 7, whatever the other
+       within 128 cycles of the beat entering stage 7, whatever the other
        lanes and the top do.
    * - Head walk against a full result side (range revision)
      - The walk goes on. The beat keeps its resolved heads and waits in its
@@ -528,10 +530,11 @@ Where requests meet
      - Never arise. The read at an edge belongs to the beat that is in stage
        7 after that edge.
    * - Beat in the lane input register with the skid full (range revision)
-     - The input register keeps it. No beat arrives then, because the skid
-       fills at one beat per edge from the edge at which ``hold_req`` rose,
-       and the lane's copy of ``stall`` is 1 from the edge at which the skid
-       fills.
+     - The input register keeps the oldest beat while the lane's own enable
+       is 0, and the skid keeps the three behind it. No beat arrives then,
+       because the skid fills at one beat per edge from the edge at which
+       ``hold_req`` rose, and the lane's copy of ``stall`` is 1 from the edge
+       at which the skid fills.
    * - Reset during a head walk (range revision)
      - The walk is abandoned with its beat. The first valid row after reset
        starts a partition, so no stale head or window is used.

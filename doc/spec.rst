@@ -528,8 +528,8 @@ at address (p / 4) mod 128, so the buffer holds the last 512 row positions.
 Each bank holds two macros with one shared write address. The sum macro holds
 S[63:0] of each row. The key macro holds the word below, and has a read
 address of its own, which the base revision drives with the sum macro's
-address. The range revision's head walk drives it one row ahead of the sum
-macro's (section Range revision).
+address. The range revision's head walk drives the two addresses apart
+(section Range revision).
 
 .. list-table::
    :header-rows: 1
@@ -680,13 +680,16 @@ strip of 31.32 um, so 4w = 3h + 29.2 um, and a top of 478.872 x 319.14 um
    * - Middle channel between the macro columns
      - 37.24 um
 
-The 8% allowance was the estimate at RTL freeze. The range revision as now
-specified adds about 1,850 flops to the base lane (section Scan and clock
-gating). Its lane input skid alone is 1,197 scan flops, at least 436 um^2 at
-0.3645 um^2 for the smallest scan flop, which takes the whole allowance. The
-outline stays as fixed at RTL freeze. The range lane's utilization is measured
-at that outline, after the clock tree and hold repair, and reported against
-the 55% target.
+The 8% allowance was the estimate at RTL freeze. The range revision as built
+has 34,379 cells at synthesis, 32% more than the base lane. Its largest parts
+are the lane input skid of 1,194 flops (section Scan and clock gating), the 16
+threshold compares of the head walk and the kind 3 selects. The skid alone
+takes at least 435 um^2 at 0.3645 um^2 for the smallest scan flop, which is
+the whole allowance. The outline stays as fixed at RTL freeze. The range lane's
+layout starts from the base lane's database after the power grid (outline,
+rows, tracks, pins, the eight macros, taps and grid), because nothing in that
+database is placed from the netlist. The range lane measures 61.77% at this
+outline, against the 55% it was sized for.
 
 The macro columns are first set 18 um from the core edges. Each back-to-back
 pair is then moved by up to half the M5 strap pitch, so that its pin edges lie
@@ -731,20 +734,20 @@ and the top T, all brought to top-level ports, so the top has 8L + T scan
 inputs and outputs. L was set at RTL freeze from the range revision's flop
 estimate with 10% spare, and the scan ports stand in the RTL of both revisions,
 so the base revision's chains run shorter and neither revision changes a lane
-pin.
+pin. The lane's flops are synthesis figures and the top's are estimates.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (estimates)
+   * - Figure
      - Lane
      - Top
    * - Flops
-     - 7,433 base, about 9,300 range
-     - 6,500
+     - 7,433 base, 9,027 range
+     - about 6,500
    * - With 10% spare
-     - 8,180 base, 10,230 range
+     - 8,180 base, 9,930 range
      - 7,150
    * - Chains of 800 needed with the spare
      - 11 base, 13 range
@@ -752,8 +755,8 @@ pin.
    * - Chains in the RTL
      - LANE_SCAN_CHAINS = 12
      - TOP_SCAN_CHAINS = 10
-   * - Flops per chain at the estimate
-     - about 620 base, at most 775 range
+   * - Flops per chain
+     - about 620 base, at most 753 range
      - about 650
 
 The top's flops are the ingress skid (about 1,040), the boundary stage with
@@ -765,7 +768,8 @@ chains. Both figures are checked against the measured flop counts at first
 synthesis.
 
 The base lane has 7,433 flops at synthesis with DEQUE_DEPTH = 11 and the
-two-entry parking queue. The range revision adds about 1,850:
+two-entry parking queue. The range lane has 9,027, so the range revision adds
+1,594:
 
 .. list-table::
    :header-rows: 1
@@ -773,24 +777,33 @@ two-entry parking queue. The range revision adds about 1,850:
 
    * - Range revision's registers
      - Flops
-   * - Lane input skid, 3 beats of 399 bits
-     - 1,197
-   * - Thresholds and keys of the walking beat
-     - about 260
-   * - Deque update delayed to the end of stage 7
-     - about 270
-   * - Walk's address register, high-bit register and resolved heads
-     - about 70
+   * - Lane input skid, 3 beats of 398 bits
+     - 1,194
+   * - Offset and kind 3 flags, from the decoded word to stage 7
+     - 103
+   * - Heads inside the beat, stages 5 and 6
+     - 32
+   * - Thresholds of the walking beat and its last partition start
+     - 135
+   * - Walk's address registers, window, high-bit register and resolved heads
+     - 117
+   * - Deque flags of a kind 3 beat held to the end of stage 7
+     - 8
+   * - Skid pointers and ``hold_req``, less the base revision's registered
+       frame-buffer enables
+     - 5
 
-The running sums S[h - 1] of the resolved heads take registers that kind 1
-already has (section Head walk), so they add no flops.
+The running sums S[h - 1] of the resolved heads take the subtrahend registers
+that kind 1 already has, and the order values of a kind 3 MIN or MAX beat wait
+for the deque in its stage 7 operand registers (section Head walk), so neither
+adds flops.
 
 The lane's chain count was set when the range revision was estimated at 8,000
-flops, and the skid and the walk raise that to about 9,300. With 12 chains that
-is at most 775 flops a chain, within the limit of 800, so the lane's pins stay
-as they are. The range lane's spare is about 300 flops, or 3%, which falls
-short of the planned 10%. The skid cannot be left out, because without it the
-walk would stop on the stall that it raises (section Skid and lane enable).
+flops, and the skid and the walk raise that to 9,027. With 12 chains that is at
+most 753 flops a chain, within the limit of 800, so the lane's pins stay as
+they are. The range lane's spare is 573 flops, or 6%, which falls short of the
+planned 10%. The skid cannot be left out, because without it the walk would
+stop on the stall that it raises (section Skid and lane enable).
 
 Clock gates come only from the wrapper ``wfe_clock_gate``, an integrated clock
 gate whose test enable is ``scan_en``. There is one gate for each pipeline
@@ -837,18 +850,18 @@ figures are from synthesis and from the whole sign-off runs of both levels
    * - Item
      - Budget
    * - Lane cells
-     - About 26,000 in the base revision and 28,000 in the range revision.
-       With the two-entry parking queue, DEQUE_DEPTH = 11 comes nearest
-       26,000: 26,063 cells at synthesis, against 24,820 at 8, 25,462 at 10
-       and 26,405 at 12. With the earlier four-entry queue the lane had
-       26,554 cells at 8 and 29,273 at 16.
+     - About 26,000 in the base revision. With the two-entry parking queue,
+       DEQUE_DEPTH = 11 comes nearest 26,000: 26,063 cells at synthesis,
+       against 24,820 at 8, 25,462 at 10 and 26,405 at 12. With the earlier
+       four-entry queue the lane had 26,554 cells at 8 and 29,273 at 16. The
+       range revision has 34,379 cells at synthesis, where 28,000 was planned
+       at RTL freeze.
    * - Top cells
      - About 17,000: 16,814 at synthesis, so 225,318 for the engine.
    * - Lane utilization
      - 55% with the range revision (about 51% base), which set the lane
-       outline at RTL freeze. The range lane is measured at that outline,
-       with its skid and walk registers, and reported against the 55% target
-       (section Floorplan, Lane).
+       outline at RTL freeze. The range lane as built measures 61.77% at that
+       outline (section Floorplan, Lane).
    * - SLVT share
      - At most 28% of cells at each level: 0.9% in the lane and 0.8% at the
        top in the final layouts. Flops and clock buffers are LVT.
@@ -888,8 +901,9 @@ CURRENT ROW. Its RTL follows the base revision's frozen RTL and changes only
 the lane, in the units listed below. A row's frame head is the first row
 whose order key is at least the row's key minus the offset, so the heads of
 one beat need not be consecutive, and a head can move any number of rows from
-one beat to the next. The lane finds the heads with a head walk over the frame
-buffer, which holds the beat in stage 7 for as many cycles as it needs. The
+one beat to the next. The lane finds the heads that lie within the beat from
+the beat's own keys, and the others with a head walk over the frame buffer,
+which holds the beat in stage 7 for as many cycles as it needs. The
 pipeline behind a skid at the lane's input runs on an enable of the lane's own
 while the walk holds it.
 
@@ -905,20 +919,28 @@ already exists in the base revision.
    * - Unit
      - Change in the range revision
    * - ``wfe_lane``
-     - Lane input skid and lane enable. ``hold_req`` comes from the skid.
+     - Lane input skid, lane enable and frame-buffer enables. ``hold_req``
+       comes from the skid.
    * - ``lane_config``
      - Decodes kind 3 and its offset. Under kind 3 only a negative offset
        with SUM, COUNT, MIN or MAX is a configuration error.
+   * - ``lane_scan``
+     - Kind 3 MIN and MAX take the best of each row's own rows in the beat
+       from its head on.
    * - ``lane_frame``
-     - Thresholds, head walk, the walk's address register and the key
-       macros' own read address.
+     - Heads inside the beat, thresholds, head walk, and the walk's read
+       addresses of the key and sum macros.
+   * - ``lane_buffer``
+     - The keys that the key macros read are brought out.
    * - ``lane_moving``
-     - Kind 3 SUM and COUNT from the heads that the walk resolves.
+     - Kind 3 SUM and COUNT from the resolved heads, the compare of kind 3
+       MIN and MAX with the deque's best, and the kind 3 results and inexact
+       bits.
    * - ``lane_deque``
      - Kind 3 select bound and the update at the end of stage 7.
    * - ``lane_result``
-     - Kind 3 result select and inexact bit. The result-side conditions drive
-       the lane enable instead of ``hold_req``.
+     - The result-side conditions drive the lane enable instead of
+       ``hold_req``.
 
 Kind 3 frames
 -------------
@@ -1044,41 +1066,62 @@ gives 17 exact for k <= 11, and 28 - k with the bit set for k >= 12. MIN gives
 Head walk
 ---------
 
-A kind 3 beat with SUM, COUNT, MIN or MAX finds its heads in stage 7. Each
-cycle of the walk compares the four thresholds of the beat with one window of
-four consecutive row positions w to w + 3. The key macros read the rows w to
-w + 3 on their own read address, and the sum macros read the rows w - 1 to
-w + 2, so the running sum S[h - 1] of every head h in the window is read in
-the same cycle. Four consecutive positions lie in four different banks, so no
-two reads meet in one bank, however far apart the heads are. In bank j the
-row read from the four positions starting at a is a + ((j - a) mod 4), at
-address (that row / 4) mod 128. The high bits S[72:64] of row w - 1 lie in the
-key word of row w - 1, which the key macros read with the window before. The
-lane keeps those nine bits in a register, loaded whenever the walk moves on
-from window w with the high bits of row w + 3. They come from the key word of
-row w + 3, or from the beat's own S[72:64] when row w + 3 is a row of the
-beat, because the key macro need not yet hold that row's word.
+A kind 3 beat with SUM, COUNT, MIN or MAX finds its heads in two steps. The
+heads that lie within the beat are found in stage 5 from the beat's own keys.
+Row j of the beat is below the threshold of a later row k when
+key(j) + d - key(k) < 0, formed as one 34-bit sum whose sign is the compare,
+and the head of row k is the first row of its partition in the beat that is
+not below. This gives the head of every row in a partition that starts within
+the beat, and of every continuing row (one that continues the partition of the
+previous beat) whose threshold lies above the key of slot 0. These rows take
+S[h - 1] from the beat's own running sums, as a kind 1 head does from the
+bypass window, or S[s - 1] = 0 when the head is the partition start, and they
+do not walk. The other continuing rows, whose heads lie at or before the
+beat's first row, are the walking rows, and their heads are found in stage 7.
 
-For row k of the beat, the count c(k) is the number of window rows whose key
-is below t(k). A window row after row k counts as not below. A window row of
-the beat itself takes its key and running sum from the beat's registers, since
-the beat's rows are written at the edge at which it enters stage 7 and a read
-at that edge returns the old word. Keys rise within the partition, so the
-rows below a threshold form the start of the window. A row with c(k) < 4 is
-resolved with head w + c(k), and a row with c(k) = 4 is compared again with
-the next window, which starts at w + 4. The row w - 1 is below every
-threshold still compared. In the beat's first window it lies before the head
-of the previous beat's last valid row, or it is the row before the partition
-start, and in a later window it was below in the window before. A head at the
-partition start takes S[s - 1] = 0 and needs no read. When a row is resolved,
-its S[h - 1] is loaded into the register that holds the row's subtrahend from
-the bypass window for kind 1, so the walk keeps no running sums of its own.
+Each cycle of the walk compares the thresholds of the walking rows with one
+window of four consecutive row positions w to w + 3. The key macros read the
+rows w to w + 3 on their own read address at the edge before that cycle. The
+sum macros read the rows w - 1 to w + 2 one cycle later, at the end of the
+cycle in which the window is compared, so the running sum S[h - 1] of every
+head h found in the window is read at the edge after it is found. Four
+consecutive positions lie in four different banks, so no two reads meet in one
+bank, however far apart the heads are. In bank j the row read from the four
+positions starting at a is a + ((j - a) mod 4), at address
+(that row / 4) mod 128.
 
-A row in a partition that starts within the beat has its head among the
-beat's own rows and is resolved in the first cycle. The walk therefore serves
-only the rows that continue the partition of the previous beat, the continuing
-rows. The last window compared, w0 + 4m, is the window in which the last
-continuing row is resolved, and m = 0 when the beat has no continuing row.
+For a walking row k, the count c(k) is the number of window rows whose key is
+below t(k). Window rows from the beat's first row on count as not below, so no
+walking head lies after that row. The beat's rows are written at the edge at
+which it enters stage 7, where a read returns the old word, so the key macros
+can return old words for them, and the compare does not use these. Keys rise
+within the partition, so the rows below a threshold form the start of the
+window. A row with c(k) < 4 is resolved with head w + c(k), and a row with
+c(k) = 4 is compared again with the next window, which starts at w + 4. The
+row w - 1 is below every threshold still compared. In the beat's first window
+it lies before the head of the previous beat's last walking row, or it is the
+row before the partition start, and in a later window it was below in the
+window before. A head at the partition start takes S[s - 1] = 0 and needs no
+read.
+
+The high bits S[72:64] of row h - 1 lie in the key word of that row. For a head
+after w they come from the key macros' read of the window. For a head at w,
+row w - 1 was read with the window before, and the lane keeps its nine bits in
+a register, loaded whenever the walk moves on from window w with the high bits
+of row w + 3. That row always lies before the beat, because the walk never
+moves on from a window that holds a row of the beat, so the key macros hold its
+word.
+
+When a row is resolved, the register that holds its subtrahend for kind 1
+takes S[72:64] of row h - 1 at the end of that cycle, and the sum macros read
+S[63:0] of that row at the same edge. The register takes the low 64 bits at the
+end of the next cycle, and for a row resolved in the last window the result
+cycle takes them from the read data directly. The walk therefore keeps no
+running sums of its own.
+
+The last window compared, w0 + 4m, is the window in which the last walking row
+is resolved, so it holds that row's head, and m = 0 when the beat has no
+walking row.
 
 The first window of the next beat follows from this beat's last valid row.
 When that row lies in a partition that started within the beat at position s,
@@ -1088,36 +1131,44 @@ position.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 28 28 28
 
    * - Cycle in stage 7
      - Window compared
-     - Window read at the end of the cycle
+     - Key macros read at the end of the cycle
+     - Sum macros read at the end of the cycle
    * - 1
      - w0, read at the edge at which the beat entered stage 7
      - w0 + 4
+     - w0 - 1 to w0 + 2
    * - i, from 2 to m + 1
      - w0 + 4(i - 1)
      - w0 + 4i
+     - w0 + 4(i - 1) - 1 to w0 + 4(i - 1) + 2
    * - m + 2
-     - None. The results are formed from registers.
+     - None. The results are formed from registers and the sum macros'
+       read data.
      - The next beat's first window.
+     - Not used by the beat.
 
 A beat that walks spends m + 2 cycles in stage 7 when the result side has room,
 one for each window and a last one in which moving SUM and COUNT subtract and
-the deque selects, from registers. The beat leaves at the end of its last cycle
-when the lane enable is 1, and otherwise stays in its last cycle until the
-result side has room (section Skid and lane enable). The walk's address
-register holds the window that the macros read at the end of the cycle. It
-takes w0 + 4 at the edge at which the beat enters stage 7 and steps by 4 at the
-end of every cycle after whose compare a continuing row is still unresolved. At
-the end of the cycle in which the last continuing row is resolved it takes the
-next beat's first window. That step is the range revision's part of the
-frame-boundary loop, from the macros' read data through the compare to the read
-address register. The lane enable, in turn, comes from registers, because the
-last cycle of a walk is known one cycle ahead. The result cycle is needed
-because the compare on the read data leaves no time for the 73-bit subtraction
-in the same cycle.
+the deque selects. The beat leaves at the end of its last cycle when the lane
+enable is 1, and otherwise stays in its last cycle until the result side has
+room (section Skid and lane enable). The key macros' address register holds
+the window that they read at the end of the cycle. It takes w0 + 4 at the edge
+at which the beat enters stage 7 and steps by 4 at the end of every cycle after
+whose compare a walking row is still unresolved. At the end of the cycle in
+which the last walking row is resolved it takes the next beat's first window.
+The sum macros' address register follows one cycle behind and holds the rows
+w - 1 to w + 2 in the cycle in which window w is compared. The step of the key
+macros' address is the range revision's part of the frame-boundary loop, from
+the key macros' read data through the compare to the read address register.
+Both candidate addresses are formed from registers, and the compare only
+selects between them. The lane enable, in turn, comes from registers, because
+the last cycle of a walk is known one cycle ahead. The result cycle is needed
+because the sum macros read the running sums of the heads found in the last
+window at the end of that window's cycle.
 
 When the beat at position P enters stage 7, the buffer holds the positions
 P - 512 to P - 1, and the beat's own write at that edge replaces P - 512 to
@@ -1132,49 +1183,62 @@ from an earlier one. The lane therefore treats every head before
 P - 506 as reaching past the buffer, wherever the walk found it, which gives
 the rule of section Results and the inexact bit.
 
-The walk ends at the latest in the window that holds the beat's row 3, since
-later rows count as not below. From a first window at P - 507 or later, that is
-m <= 127, so every beat reaches its last cycle in stage 7 within 129 cycles,
-sorted or not. The bound covers the walk, not the beat's whole stay in stage 7,
-which goes on in the last cycle until the result side has room. The beats of
-ranking functions and beats under a configuration error do not walk and take
-one cycle, as do all beats of other kinds. Kind 3 beats with SUM, COUNT, MIN or
-MAX take at least two.
+The walk ends at the latest in the first window that holds the beat's first
+row, since rows from P on count as not below. From a first window at P - 507 or
+later, that is m <= 126, so every beat reaches its last cycle in stage 7 within
+128 cycles, sorted or not. The bound covers the walk, not the beat's whole stay
+in stage 7, which goes on in the last cycle until the result side has room. The
+beats of ranking functions and beats under a configuration error do not walk
+and take one cycle, as do all beats of other kinds. Kind 3 beats with SUM,
+COUNT, MIN or MAX take at least two, also when none of their rows walks.
 
-Where keys rise by 1 from row to row, every row's head moves by one row. When
-the heads lie above the floor, the previous beat's last head and this beat's
-four heads span five rows, the last continuing row resolves one window after
-the first, and each beat takes three cycles. A beat whose heads all lie at or
-below the floor window, or all at the partition start (rows at most d positions
-after it), is resolved in the first window and takes two cycles. Such a stream
-therefore runs at one beat in three cycles at best, or in two in those cases,
-and the stall loop adds gaps. RANGE frames have no throughput target, and the
-testbench reports the rate that it measures.
+Where keys rise by 1 from row to row, every row's head moves by one row from
+beat to beat. The head of the beat's last walking row lies four rows after
+that of the previous beat, which the first window holds, so it is resolved in
+the second window and each beat takes three cycles. A beat whose heads all lie
+at or below the floor window, or all at the partition start (rows at most d
+positions after it), is resolved in the first window and takes two cycles.
+Such a stream therefore runs at one beat in three cycles at best, or in two in
+those cases, and the stall loop adds gaps. RANGE frames have no throughput
+target. The testbench's RANGE rate case, with keys rising by one, measures
+0.339 beats per cycle.
 
 The deque of a kind 3 MIN or MAX lane takes a beat's rows at the edge at which
 the beat leaves stage 7, so that the select in the beat's last cycle sees the
-rows before the beat. For every other kind it updates as in the base revision.
+rows before the beat. The beat's order values wait for it in the stage 7
+operand registers. For every other kind the deque updates as in the base
+revision. A kind 1 MIN or MAX beat can enter stage 7 at the edge at which a
+kind 3 MIN or MAX beat leaves it. The kind 1 update is then taken and the kind
+3 beat's rows are dropped, which is safe because a configuration beat lies
+between the two, so the kind 1 beat starts a partition. For the same reason a
+kind 1 MIN or MAX beat in stage 6 behind a kind 3 MIN or MAX beat is given an
+empty deque window, since the deque's select serves the kind 3 beat in that
+cycle.
 
 Skid and lane enable
 --------------------
 
-The lane input register (stage 4) takes a broadcast beat as in the base
-revision, when ``bc_valid`` is 1 and the lane's copy of ``stall`` was 0. This
-is the only use of ``stall`` in the range revision's lane. Behind the input
-register, a skid of three beats feeds stage 5.
+A broadcast beat arrives as in the base revision, when ``bc_valid`` is 1 and
+the lane's copy of ``stall`` was 0. This is the only use of ``stall`` in the
+range revision's lane. The lane input register (stage 4) holds the oldest beat
+that has not entered stage 5, and a skid of three beats holds the beats that
+arrived behind it. Both are loaded from the lane's pins.
 
-The lane enable moves beats from the skid into stage 5, from stage to stage up
-to stage 8, and from stage 8 into the held-beat sequencer, and it gates the
-frame-buffer writes and the deque updates. It never follows ``stall``. The
-lane enable is 1 in a cycle when stage 7 holds no kind 3 beat before its last
-cycle, and when the result side has room. The result
-side has room when none of the base revision's conditions for ``hold_req``
-holds (three or fewer free FIFO entries, a parked beat, or middle beats of a
-closed group being sent). Those conditions reach ``hold_req`` only through the
-skid.
+The lane enable moves the beat in stage 4 into stage 5, moves beats from stage
+to stage up to stage 8, and from stage 8 into the held-beat sequencer, and it
+gates the frame-buffer writes and the deque updates. It never follows
+``stall``. The lane enable is 1 in a cycle when stage 7 holds no kind 3 beat
+before its last cycle, and when the result side has room. The result side is
+full under the base revision's conditions for ``hold_req`` (a parked beat,
+middle beats of a closed group being sent, or three or fewer free FIFO
+entries), with the free entries counted without the FIFO's read in the current
+cycle. That read follows ``res_ready`` late in the cycle, so it is left out,
+and the result side counts as full one cycle longer than the base revision's
+``hold_req`` would. While every result stream is ready this makes no
+difference. The result side reaches ``hold_req`` only through the skid.
 
 A kind 3 beat in stage 7 before its last cycle is walking. Its compare, the
-walk's address register, the register of high bits and the frame-buffer read
+walk's address registers, the register of high bits and the frame-buffer read
 enables step in every cycle of the walk, and never wait for the lane enable,
 ``stall`` or the result side. A walk that waited for the lane enable, which
 the walk itself holds at 0, would never end.
@@ -1184,12 +1248,12 @@ and the FIFO's read side never stop on the lane enable, so the result side
 always drains. The lane enable stops only the transfer of a new beat from
 stage 8 into the sequencer.
 
-A beat in stage 4 moves to stage 5 at the next edge when the skid is empty and
-the lane enable is 1, and into the skid otherwise. The skid gives its oldest
-beat to stage 5 at every edge at which the lane enable is 1. Stage 4 keeps its
-beat while the skid is full, and no beat arrives then. ``hold_req`` is a
-registered output, 1 in the cycles after an edge after which the skid holds at
-least one beat, so it stays 1 until the skid has room for three beats.
+Stage 4 takes a beat at an edge when it is empty or the lane enable is 1. It
+takes the skid's oldest beat then, or the arriving beat when the skid is empty,
+and an arriving beat that stage 4 does not take enters the skid. Stage 4 keeps
+its beat while the lane enable is 0. ``hold_req`` is a registered output, 1 in
+the cycles after an edge after which the skid holds at least one beat, so it
+stays 1 until the skid is empty.
 
 .. list-table::
    :header-rows: 1
@@ -1201,36 +1265,41 @@ least one beat, so it stays 1 until the skid has room for three beats.
    * - Lane input skid
      - 3
      - ``hold_req`` rises at the edge at which a beat first enters the skid.
-       Stage 4 takes beats at that edge and at the two edges after it, so
-       with the lane enable at 0 throughout, the first beat and the next two
-       fill the skid and the third waits in stage 4. After that no beat
-       arrives until ``hold_req`` has fallen.
+       Beats can arrive at that edge and at the two edges after it, so with
+       the lane enable at 0 throughout, these three beats fill the skid behind
+       the beat held in stage 4. After that no beat arrives until
+       ``hold_req`` has fallen.
 
 ROWS frames keep one beat per cycle and the latency of the base revision,
 L = 11, while every result stream is ready and no lane runs a peer-bounded
 frame (kind 2, or kind 3 with SUM, COUNT, MIN or MAX). A walk in one lane
 slows every lane, because every hold is global. Under those conditions the
-lane enable stays 1, the skid stays empty, and an empty skid passes a beat
-from stage 4 to stage 5 at the next edge. The limit of 15 stages applies as in
-section Pipeline and latency.
+lane enable stays 1 and the skid stays empty, so every beat goes from the pins
+into stage 4 and on to stage 5 at the next edge. The limit of 15 stages
+applies as in section Pipeline and latency. The testbench measures one beat
+per cycle and L = 11 on its ROWS workload.
 
 The frame-buffer read enables are 1 in a cycle when the lane enable is 1 or a
-beat is walking, and never follow ``stall``. A kind 1 beat reads at the edge at
-which it enters stage 7, and the macro holds its data while the beat waits. A
-walking beat reads its next window at the end of every cycle of its walk. The
-read at an edge always belongs to the beat that is in stage 7 after that edge,
-so kind 1 reads and kind 3 walks never meet. Write enables are active at the
-edge at which a beat enters stage 7.
+beat is walking, and never follow ``stall``. All eight macros therefore read
+at every edge at which the lane enable is 1, whatever the frame kind, where
+the base revision reads them only for kind 1 SUM, so a ROWS workload draws
+more power in the range revision. A kind 1 beat reads at the edge at which it
+enters stage 7, and the macro holds its data while the beat waits. A walking
+beat reads at the end of every cycle of its walk, as section Head walk gives.
+The read at an edge always belongs to the beat that is in stage 7 after that
+edge, so kind 1 reads and kind 3 walks never meet. Write enables are active at
+the edge at which a beat enters stage 7.
 
 Reset during a head walk
 ------------------------
 
 The lane's reset clears stage 4, the skid, the walk and ``hold_req`` in the
-first cycle in which it reaches the lane, like every other valid bit. A walk in
-progress is abandoned with its beat, and a read that it started returns data
-that nothing uses. The walk's address register, the register of high bits and
-the frame buffer keep stale contents, which no result uses, because the first
-valid row after reset starts a partition and its walk begins at its own rows.
+first cycle in which it reaches the lane, like every other valid bit. A walk
+in progress is abandoned with its beat, and a read that it started returns
+data that nothing uses. The walk's address registers, the register of high
+bits and the frame buffer keep stale contents, which no result uses, because
+the first valid row after reset starts a partition and its walk begins at its
+own rows.
 
 The configuration words are 0 after reset, so a kind 3 beat follows a
 configuration beat, and the configuration beat starts a partition at the next
