@@ -46,9 +46,10 @@ has not been made yet, or has not passed, is marked open.
        past the 512 buffered rows.
      - high
      - Own key read address, head walk under ``hold_req``, input skid and the
-       inexact bit. Not built yet (range revision).
-     - Range revision runs
-     - open
+       inexact bit (range revision).
+     - ``+suite=range +test=banks``: heads in one bank, heads moving 18 to
+       about 106 rows in a beat, frames past 512 rows
+     - passes on the range RTL (run record Range lane)
    * - DR-4
      - A configuration change between queries computes the last rows of the
        first query under the new word.
@@ -117,10 +118,11 @@ has not been made yet, or has not passed, is marked open.
      - A head walk raises ``hold_req`` and the stall it causes stops the walk,
        so the engine hangs.
      - high
-     - Walk and pipeline behind the range skid advance on a lane enable.
-       Rule in the specification, section Range revision. Not built yet.
-     - Range revision runs with long head walks
-     - open
+     - Walk and pipeline behind the range skid advance on a lane enable;
+       the walk itself never waits (specification, section Range revision).
+     - ``+suite=range +test=walks``: walks of 40 rows and more under a held
+       stall, long walks back to back
+     - passes on the range RTL (run record Range lane)
    * - SR-2
      - A partly valid beat in mid-query shifts the row positions of ROWS
        frames.
@@ -135,10 +137,12 @@ has not been made yet, or has not passed, is marked open.
        PRECEDING, returns a wrong value marked exact.
      - high
      - Configuration error for ROWS frames past 500 rows or past
-       DEQUE_DEPTH for MIN and MAX. RANGE status bit not built yet.
+       DEQUE_DEPTH for MIN and MAX; the inexact bit for RANGE frames past
+       the buffer or past DEQUE_DEPTH rows.
      - ``+test=limits``, n = 499 and 500, n = 10 and 11, and n ignored under
-       kinds 0 and 2
-     - passes for ROWS
+       kinds 0 and 2; ``+suite=range +test=deque``, MAX and MIN with offset
+       100 over keys 1 to 17 and values 17 down to 1
+     - passes (RANGE on the range RTL)
    * - SR-4
      - Partitions 0, -2^63, 0 and 0, 2^63 - 1, 1 store the same 64-bit
        running sums, so ROWS 1 PRECEDING cannot tell exact from inexact.
@@ -203,7 +207,7 @@ has not been made yet, or has not passed, is marked open.
      - A walking beat's compare, address and reads step every cycle; the lane
        enable moves beats between stages only.
      - ``+suite=range +test=walks``, ``+test=banks``
-     - open until the range RTL passes
+     - passes on the range RTL (run record Range lane)
    * - RR-2
      - With DEQUE_DEPTH 8, keys 1 to 17 and values 18 - key, MAX for key 10
        reads 16 where the rule gives 15, because the deque still holds rows
@@ -212,7 +216,7 @@ has not been made yet, or has not passed, is marked open.
      - The select of each row drops candidates before max(h, e - DEQUE_DEPTH
        + 1).
      - ``+suite=range +test=deque``
-     - open until the range RTL passes
+     - passes on the range RTL (run record Range lane)
    * - RR-3
      - If the held-beat sequencer stopped on the lane enable, a peer group's
        middle beats would never be sent and the engine would hang.
@@ -220,7 +224,7 @@ has not been made yet, or has not passed, is marked open.
      - Sequencer, parking queue and FIFO read side never stop on the lane
        enable.
      - ``+suite=range +test=mixed`` with seeds 1 and 2, ``+test=stalls``
-     - open until the range RTL passes
+     - passes on the range RTL (run record Range lane)
    * - RR-4
      - A partition starting inside a beat leaves the next beat's first window
        in the previous partition (COUNT 5 for 1).
@@ -228,51 +232,53 @@ has not been made yet, or has not passed, is marked open.
      - Stage-7 cycles from the last continuing row; the next window starts at
        the new partition.
      - ``+suite=range +test=banks``, ``+suite=range +test=mixed``
-     - open until the range RTL passes
+     - passes on the range RTL (run record Range lane)
    * - RR-5
      - The three-beat skid takes 1,197 flops, the whole 8% allowance, and the
        flop estimate of 8,000 is low.
      - medium
-     - Skid kept (SR-1); estimates recounted, about 9,300 flops in 12 chains;
+     - Skid kept (SR-1); 9,027 flops measured in 12 chains of at most 753;
        utilization measured against 55%.
-     - Range lane's floorplan check and scan shift, range lane's utilization
-     - open until the range RTL passes
+     - Range lane's floorplan check, scan shift and utilization goal (run
+       record Range lane)
+     - chains pass; utilization open at 61.77% (pending list)
    * - RR-6
      - The high sum bits of a row of the beat itself are read from the key
        macro before that row is written, which sets the inexact bit on an
        exact sum.
      - medium
-     - The register takes the beat's own high bits for its rows.
+     - Rows of the beat never walk (their heads come from stage 5), so the
+       register only takes rows before the beat.
      - ``+suite=range +test=keys``, ``+suite=range +test=banks``
-     - open until the range RTL passes
+     - passes on the range RTL (run record Range lane)
    * - RR-7
      - Keys rising by one with an offset of 507 or more take two cycles a
        beat, not three.
      - low
      - Rates stated for both cases.
      - ``+suite=range +test=rate``
-     - open until the range RTL passes
+     - passes on the range RTL (run record Range lane)
    * - RR-8
      - The 129-cycle bound on a beat's stay in stage 7 contradicts waiting
        for the result side.
      - low
      - The bound covers the walk only.
      - ``+suite=range +test=walks``
-     - open until the range RTL passes
+     - passes on the range RTL (run record Range lane)
    * - RR-9
      - A kind 3 lane slows every lane, so ROWS lanes keep one beat a cycle
        only when no lane runs a peer-bounded frame.
      - low
      - Condition stated in the specification.
      - ``+test=workload`` on the range RTL
-     - open until the range RTL passes
+     - passes on the range RTL (run record Range lane)
    * - RR-10
      - The list of changed units leaves out the configuration decoder and the
        result unit.
      - low
      - Both listed.
      - Range RTL patch
-     - open until the range RTL passes
+     - passes on the range RTL (run record Range lane)
    * - RR-11
      - ROW_NUMBER with kind 3 in the base revision is both ignored and an
        error.
@@ -285,4 +291,4 @@ has not been made yet, or has not passed, is marked open.
      - low
      - Cause added.
      - ``+suite=range +test=keys``
-     - open until the range RTL passes
+     - passes on the range RTL (run record Range lane)
