@@ -7,16 +7,16 @@ TOP_SLOW_LIBS ?= $(LANE_SLOW_LIBS)
 TOP_DONT_USE ?= DFFHQx4_ASAP7_75t_* DFFLQ* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# lane views: the lane flow's abstract and timing views; until it has an abstract, one is written here from its
-# final database, or from its placed one before that
-TOP_LANE_DB ?= $(firstword $(wildcard $(LANE_BUILD)/final.odb) $(LANE_BUILD)/place.odb)
+# lane views: the lane flow's abstract and its timing views. The paths are fixed rather than found by wildcard,
+# because make exports them to the sub-makes of a whole run before the lane is built, and a stand-in chosen
+# then (the placed lane's abstract, the slow view for the fast one) stayed for the whole run.
+TOP_LANE_DB ?= $(LANE_BUILD)/final.odb
 TOP_LANE_GDS ?= $(LANE_BUILD)/final.gds
-TOP_LANE_LEF ?= $(firstword $(wildcard $(LANE_BUILD)/wfe_lane.lef) $(TOP_BUILD)/wfe_lane.lef)
-TOP_LANE_LIB ?= $(firstword $(wildcard $(LANE_BUILD)/wfe_lane_ss.lib) $(LANE_BUILD)/wfe_lane_slow.lib)
+TOP_LANE_LEF ?= $(LANE_BUILD)/wfe_lane.lef
+TOP_LANE_LIB ?= $(LANE_BUILD)/wfe_lane_ss.lib
 
-# fast corner, from the clock tree on; the lane's slow view stands in until it has a fast one
 TOP_FAST_LIBS ?= $(subst _SS_,_FF_,$(TOP_SLOW_LIBS))
-TOP_LANE_FAST_LIB ?= $(firstword $(wildcard $(LANE_BUILD)/wfe_lane_ff.lib) $(TOP_LANE_LIB))
+TOP_LANE_FAST_LIB ?= $(LANE_BUILD)/wfe_lane_ff.lib
 
 # placement and scan
 TOP_PLACE_DENSITY ?= 0.6
