@@ -12,8 +12,9 @@ RTL, by a reviewer who read only the requirements and the specification, gave
 the RR findings. The plan and the specification carry the fixes.
 
 Testbench runs are named by their plusargs. Every testbench run passes on the
-design as it stands with the testbench and cases of commit 85af295. A run that
-has not been made yet, or has not passed, is marked open.
+design as it stands, the range runs on the range revision's patched copy, in
+the release sign-off (runs, Release sign-off). A run that has not been made
+yet, or has not passed, is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +114,8 @@ has not been made yet, or has not passed, is marked open.
        simulation
      - passes, 12 chains of 651 or 652 flops in each lane and 10 of 645 or
        646 at the top, each shifted through in the routed netlists
-       (``make check-scan``); the range revision's chains are open
+       (``make check-scan``); the range revision's 12 chains hold at most 753
+       flops and are shifted through in the same check
    * - SR-1
      - A head walk raises ``hold_req`` and the stall it causes stops the walk,
        so the engine hangs.

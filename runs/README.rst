@@ -171,6 +171,27 @@ as the layout reports it (cells, taps and macros over the core).
      - 0
      - drop 1.89%, 4,554 hold cells
 
+   * - `range_lane`_
+     - 72f3638
+     - range lane
+     - whole sign-off, utilization goal missed
+     - +42.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 61.77%
+   * - `release_signoff`_ (four levels)
+     - 912f53f
+     - both revisions
+     - clean whole sign-off: base PASS, range OPEN
+     - +104.7, +72.1, +42.3, +72.1
+     - 0
+     - +10.9, +10.1, +10.1, +6.1
+     - 0
+     - 0
+     - 51.68% and 61.77%
+
 .. _lane_deque_depth: lane_deque_depth.rst
 .. _lane_outline: lane_outline.rst
 .. _lane_routing: lane_routing.rst
@@ -183,3 +204,5 @@ as the layout reports it (cells, taps and macros over the core).
 .. _top_signoff_2: top_signoff_2.rst
 .. _top_hold: top_hold.rst
 .. _closure_signoff: closure_signoff.rst
+.. _range_lane: range_lane.rst
+.. _release_signoff: release_signoff.rst

@@ -46,3 +46,20 @@ wfe_top-base,setup_slack_ns,0.072119
 wfe_top-base,synth_cells,16806
 wfe_top-base,timed_endpoints,37021
 wfe_top-base,wire_length_um,953956
+wfe_top-range,bench_beats_per_cycle,1
+wfe_top-range,bench_cycles,2368
+wfe_top-range,bench_latency_cycles,11
+wfe_top-range,bench_range_beats_per_cycle,0.339169
+wfe_top-range,cell_area_um2,4730.86
+wfe_top-range,core_area_um2,86369.4
+wfe_top-range,die_area_um2,152827
+wfe_top-range,excepted_endpoints,216
+wfe_top-range,exceptions,10
+wfe_top-range,hold_slack_ns,0.006139
+wfe_top-range,max_delays_ns,1
+wfe_top-range,period_ns,1
+wfe_top-range,power_mw,567.941
+wfe_top-range,setup_slack_ns,0.07214
+wfe_top-range,synth_cells,16806
+wfe_top-range,timed_endpoints,37021
+wfe_top-range,wire_length_um,955162

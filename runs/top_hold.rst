@@ -105,18 +105,18 @@ repair on extracted wires now holds paths into the lanes to 25 ps more, and the 
 carries 4,554 delay cells, 55% fewer than the 10,130 before. Sign-off then passed with setup at
 SS +72.1 ps, hold at FF +10.1 ps, clock skew 14.4 ps and port skew 9.6 ps.
 
-The release run (run record Release sign-off) built the top from a clean checkout with the
-flow's default of four threads, where the closure layout had used six, and its routed top
-carries 5,498 delay cells, 46% fewer than before, so the count was not halved there. Its
-classes show why::
+The first clean build from a fresh checkout carried 5,498 delay cells. The top's lane views
+were then found by wildcard and exported to the sub-makes of the whole run before the lane
+existed, so that build used the placed lane's abstract and the slow view in place of the fast
+one. Its classes::
 
     ingress inputs 1,875   broadcast into the lanes 1,414   scan hops 1,163
     stages of the strip 896   scan ports 125   result ready inputs 21   scan enable 4
 
-The broadcast class grew from 194 to 1,414 with the 25 ps that the repair keeps on paths into
-the lanes, because sign-off's extraction reads the lanes' long clock branch slower than the
-flow's. A branch whose wires sign-off and the flow read alike (more repeaters, shorter
-segments) would give most of it back, and has not been tried.
+With the views named by fixed paths (02e53d1) the release build reproduces this layout's 4,554
+cells, setup and hold (run record Release sign-off). The broadcast class is the one that the
+25 ps kept on paths into the lanes enlarges. A lane branch whose wires sign-off and the flow read
+alike (more repeaters, shorter segments) would give most of it back, and has not been tried.
 
 The largest class left is the ingress inputs. Their port budgets are measured from a reference
 pin, which earns no credit for the common path, so each input still sees the derates of a 253 ps

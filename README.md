@@ -6,7 +6,9 @@ window expressions at once, one in each of eight lanes: running and moving SUM, 
 MAX, ROW_NUMBER, RANK and DENSE_RANK over ROWS frames and RANGE frames bounded by peers. Each
 lane returns its results on its own 256-bit stream. The design is one top level, `wfe_top`,
 with eight copies of one hardened lane partition, `wfe_lane`, and 64 frame-buffer macros,
-built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
+built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C. It comes in two revisions with identical
+outlines, pins and macro placement: the base revision, and the range revision, which adds RANGE
+frames with a value offset.
 
 ![The routed lane: four macro columns in the north half, the grid, and the logic](doc/figures/lane.png)
 
@@ -17,25 +19,28 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures of the base revision, from the whole sign-off runs of both levels
-(`runs/closure_signoff.rst`: the lane on the layout of e55d063, the top on that of 190eeb2)
-and the project's own checks on the same layouts.
+Release 1.0 holds both revisions. The base revision supports ROWS frames and RANGE frames
+bounded by peers; the range revision adds RANGE frames with a value offset and is built as a
+patch and an ECO on the frozen base (`eco/range/`). Figures come from the clean whole
+sign-off run of release 1.0 (`runs/release_signoff.rst`, made at 912f53f) and the
+project's own checks on the same layouts.
 
-| Target | Limit | Lane | Top |
-|---|---|---|---|
-| Sustained throughput (`+test=workload`) | 1 beat per cycle | 1.0 | 1.0 |
-| Latency, ROWS frames | at most 15 cycles | 11 | 11 |
-| Setup slack at SS, both modes | at least 0 | +104.7 ps | +72.1 ps |
-| Hold slack at FF, both modes | at least 0 | +10.9 ps | +10.1 ps |
-| Flat timing of the top with eight lanes (`make check-flat-timing`) | at least 0 | | setup +66.3 ps, hold +10.7 ps |
-| Static IR drop | lane 1.0%, top 2.0%, 3% together | 0.45% | 1.89% (2.25% with the lane's) |
-| SLVT share (`make check-vt-share`) | at most 28% of cells | 1.3% | 1.1% |
-| Utilization | 55% with the range logic | 51.68% base | |
-| Outline | lane 15,290 um^2, top 152,830 um^2, 3:2 | 110.808 x 137.97 um | 478.872 x 319.14 um, channels 11.88 um |
-| Scan chains (`make check-scan`) | at most 800 flops | 12 x 620 | 10 x 646 |
-| Cells at synthesis | estimates of about 26,000 and 17,000 | 26,055 | 16,806 |
-| Hold delay cells in the routed top | | | 4,554 (10,130 before) |
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS |
+| Target | Limit | Base lane | Base top | Range lane | Range top |
+|---|---|---|---|---|---|
+| Sustained throughput, ROWS (`+test=workload`) | 1 beat per cycle | 1.0 | 1.0 | 1.0 | 1.0 |
+| Latency, ROWS frames | at most 15 cycles | 11 | 11 | 11 | 11 |
+| RANGE offset frames, rate case | none set | | | 0.339 beats per cycle | |
+| Setup slack at SS, both modes | at least 0 | +104.7 ps | +72.1 ps | +42.3 ps | +72.1 ps |
+| Hold slack at FF, both modes | at least 0 | +10.9 ps | +10.1 ps | +10.1 ps | +6.1 ps |
+| Flat timing, top with eight lanes (`make check-flat-timing`) | at least 0 | | setup +66.3 ps, hold +10.7 ps | | setup +38.8 ps, hold +10.6 ps |
+| Static IR drop | lane 1.0%, top 2.0%, 3% together | 0.45% | 1.89% (2.25% together) | 0.27% | 1.96% (2.20% together) |
+| SLVT share (`make check-vt-share`) | at most 28% of cells | 1.3% | 1.1% | 8.5% | 1.1% |
+| Utilization at the fixed lane outline | 55% with the range logic | 51.68% | | 61.77% (missed) | |
+| Outline | lane 15,290 um^2, top 152,830 um^2, 3:2 | 110.808 x 137.97 um | 478.872 x 319.14 um | same | same |
+| Scan chains (`make check-scan`) | at most 800 flops | 12 x 620 | 10 x 646 | 12 x 753 | 10 x 646 |
+| Cells at synthesis (estimates: about 26,000 and 17,000) | ceilings 52,000 and 34,000 | 26,055 | 16,806 | 34,371 | 16,806 |
+| Hold delay cells in the routed top | | | 4,554 (10,130 before) | | 5,158 |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN (utilization) | OPEN (levels: the range lane) |
 
 ## Required tools
 
@@ -47,26 +52,36 @@ four main tools is kept in `tools/`.
 
 ## Build and test
 
-    make ci          # the test command: functional checks, flows through placement, early checks
-    make signoff     # every level from a clean checkout to GDS, the whole sign-off and the own checks
-    make handoff     # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels
-    make sim         # every testbench run in Verilator
-    make cases       # regenerate the test vectors from the reference model
+    make ci              # the test command: functional checks of both revisions' lanes, flows through placement, early checks
+    make signoff         # every level of both revisions from a clean checkout to GDS, the whole sign-off and the own checks
+    make handoff         # databases, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC and sign-off reports of both revisions
+    make sim             # every testbench run of the base revision in Verilator
+    make sim-range       # the range revision's runs on its patched copy
+    make cases           # regenerate the test vectors from the reference model (cases-range for the range revision)
 
-`build/` holds every result and may be a link to a folder elsewhere.
+`build/` holds every result and may be a link to a folder elsewhere. The range revision's RTL and
+testbench changes are patches in `eco/range/`, applied by make to a copy under `build/range/`.
 
 ## Status
 
-The RTL of the base revision was frozen at c0a2168 and changed once after it, for a review
-finding (doc/spec.rst, section RTL freeze): the parking queue of each lane holds two beats, not
-four, and DEQUE_DEPTH is 11. Both levels of the base revision are signed off (SIGNOFF PASS) and
-the project's own checks pass on the same layouts (`runs/closure_signoff.rst`). The range
-revision is being built as a patch on the frozen design (`eco/range/`).
+Release 1.0 is the commit that records `runs/release_signoff.rst`; its build inputs are those of 912f53f. Its clean whole sign-off (`runs/release_signoff.rst`)
+gives SIGNOFF PASS for both levels of the base revision, and the project's own checks pass for
+both revisions. The range revision is not signed off: its lane fills 61.77% of the fixed outline
+against the 55% it was sized for, because the range logic came to 32% more cells than the base
+lane where the plan took 8% (the three-beat skid that review case SR-1 requires, the 16 compares
+of the head walk and the kind 3 selects). Every other check of the range lane passes and it routes
+clean; the range top passes every check but the one that reads the lane's verdict. Both rows
+stand in `signoff/pending`.
 
-Known weaknesses: results that touch the frame-buffer macros rest on its typical-only timing
-view with a 10% derate and are estimates. Hold at FF is about +10 ps at both levels, and the
-top's repair keeps 25 ps more on paths into the lanes because sign-off's extraction reads the
-lanes' clock wires slower than the flow's. The ingress inputs still take about 1,600 of the
-top's hold cells, since a port budget's reference pin earns no credit for the common clock path.
-The key macros are written but not read in the base revision. The lane's DRC pass rests on the
-sign-off command's sampled windows.
+The RTL of the base revision was frozen at c0a2168 and changed once after it, for a review
+finding (doc/spec.rst, section RTL freeze): each lane's parking queue holds two beats, not four,
+and DEQUE_DEPTH is 11.
+
+Known weaknesses: results that touch the frame-buffer macros rest on their typical-only timing
+view with a 10% derate and are estimates. Hold at FF is about +10 ps at every level, and the
+top's repair keeps 25 ps more on paths into the lanes, because sign-off's extraction reads the
+lanes' long clock branch slower than the flow's; those paths take many of the top's delay cells.
+The ingress inputs take most of the rest, since a port budget's reference pin earns no credit for
+the common clock path. The key
+macros are written but not read in the base revision. The lane's DRC pass rests on the sign-off
+command's sampled windows.
