@@ -478,9 +478,10 @@ cycles. The specification, section Flow control, gives the depths.
 
 In the range revision ``hold_req`` has one cause, the lane's input skid of
 three beats. It is 1 in the cycles after an edge after which the skid holds a
-beat, and the conditions above, with the FIFO counted as the specification
-gives in section Range revision, drop the lane's own enable instead, which
-holds the input register and the stages after it. The lane still takes beats
+beat. A full result FIFO of four entries and the sending of middle beats, as
+the specification gives in section Range revision, drop the lane's own enable
+instead, which holds the input register and the stages after it. The range
+revision's lane has no parking queue. The lane still takes beats
 at the edge at which ``hold_req`` rises and at the two edges after it, and the
 skid and the input register hold them.
 
@@ -551,8 +552,8 @@ Where requests meet
    * - ``hold_req`` from several lanes in one cycle
      - One ``stall`` holds the whole engine.
    * - ``stall`` against held beats and the result FIFO
-     - The held-beat sequencer, the parking queue and the FIFO's read side
-       never stop on ``stall``. Only the stages up to the FIFO's write side
+     - The held-beat sequencer, the parking queue (base revision) and the
+       FIFO's read side never stop on ``stall``. Only the stages up to the FIFO's write side
        hold. In the range revision they never stop on the lane's own enable
        either, which stops only the transfer of a new beat into the
        sequencer.
@@ -561,7 +562,8 @@ Where requests meet
        open.
    * - A group closes while held beats are being sent
      - Result beats leave in the order of acceptance. Arriving beats wait in
-       the parking queue.
+       the parking queue. In the range revision the lane's own enable holds
+       them in stage 8 and before.
    * - ``mN_axis_tready`` against the result slice
      - The slice's output register advances on the pin's ``tready``, so every
        beat transfers once, in order, for any pattern of ``tready``.

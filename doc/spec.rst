@@ -939,8 +939,8 @@ already exists in the base revision.
    * - ``lane_deque``
      - Kind 3 select bound and the update at the end of stage 7.
    * - ``lane_result``
-     - The result-side conditions drive the lane enable instead of
-       ``hold_req``.
+     - The result side drives the lane enable instead of ``hold_req``. The
+       result FIFO has four entries and the parking queue is removed.
 
 Kind 3 frames
 -------------
@@ -1229,13 +1229,20 @@ to stage up to stage 8, and from stage 8 into the held-beat sequencer, and it
 gates the frame-buffer writes and the deque updates. It never follows
 ``stall``. The lane enable is 1 in a cycle when stage 7 holds no kind 3 beat
 before its last cycle, and when the result side has room. The result side is
-full under the base revision's conditions for ``hold_req`` (a parked beat,
-middle beats of a closed group being sent, or three or fewer free FIFO
-entries), with the free entries counted without the FIFO's read in the current
-cycle. That read follows ``res_ready`` late in the cycle, so it is left out,
-and the result side counts as full one cycle longer than the base revision's
-``hold_req`` would. While every result stream is ready this makes no
-difference. The result side reaches ``hold_req`` only through the skid.
+full while the middle beats of a closed group are being sent, and when the
+result FIFO would be full after the coming edge. The FIFO's read in the
+current cycle is left out of that count, because it follows ``res_ready`` late
+in the cycle, so the result side counts as full one cycle longer than the FIFO
+is. The result side reaches ``hold_req`` only through the skid.
+
+The full flag is a register loaded with the state after the coming edge, so a
+beat that leaves stage 8 in a cycle in which the flag is 0 finds the FIFO with
+at least one free entry and no flush in progress. The held-beat sequencer
+therefore takes every arriving beat in its cycle, and the range revision has
+no parking queue. The beats in flight that the base revision's parking queue
+and spare FIFO entries absorb wait in the skid instead. An assertion in the
+range revision's testbench runs checks that every arriving beat is taken, and
+it fails when the full flag is held at 0.
 
 A kind 3 beat in stage 7 before its last cycle is walking. Its compare, the
 walk's address registers, the register of high bits and the frame-buffer read
@@ -1243,8 +1250,8 @@ enables step in every cycle of the walk, and never wait for the lane enable,
 ``stall`` or the result side. A walk that waited for the lane enable, which
 the walk itself holds at 0, would never end.
 
-The held-beat sequencer, its writes into the result FIFO, the parking queue
-and the FIFO's read side never stop on the lane enable, so the result side
+The held-beat sequencer, its writes into the result FIFO and the FIFO's read
+side never stop on the lane enable, so the result side
 always drains. The lane enable stops only the transfer of a new beat from
 stage 8 into the sequencer.
 
@@ -1269,6 +1276,19 @@ stays 1 until the skid is empty.
        the lane enable at 0 throughout, these three beats fill the skid behind
        the beat held in stage 4. After that no beat arrives until
        ``hold_req`` has fallen.
+   * - Result FIFO
+     - 4
+     - With every result stream ready, one beat is written and one read at
+       each edge, so the FIFO holds one beat, or two counted without the
+       read, and the full flag stays 0. After a hold on ``res_ready`` the
+       full flag falls one edge after the first read, and the next beat is
+       written one edge later, while two beats are still queued, so no gap
+       appears at the output. The depth is a power of two, and two entries
+       would set the full flag at every other edge.
+   * - Parking queue
+     - none
+     - Every beat that reaches the result side is taken in its cycle, as
+       given above.
 
 ROWS frames keep one beat per cycle and the latency of the base revision,
 L = 11, while every result stream is ready and no lane runs a peer-bounded

@@ -18,7 +18,8 @@ ci-early: $(LANE_BUILD)/place.odb $(TOP_BUILD)/placed.odb
 	$(SIGNOFF) run signoff/wfe_lane.toml -D rev=$(REV) --early $(LANE_BUILD)/place.def -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/wfe_top.toml -D rev=$(REV) --early $(TOP_BUILD)/placed.def -j $(SIGNOFF_JOBS)
 
-ci: ci-function ci-function-range-lane sim sim-park-bound-fault ci-flow ci-early check-floorplan check-floorplan-faults
+ci: ci-function ci-function-range-lane sim sim-park-bound-fault sim-range sim-range-take-fault ci-flow ci-early check-floorplan \
+  check-floorplan-faults
 
 # whole sign-off: the lane first, since the top's check of levels reads the lane's report
 signoff-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/wfe_lane_ss.lib

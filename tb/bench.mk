@@ -17,7 +17,7 @@ bench_plusargs = $$(echo $$run | cut -s -d/ -f1 | sed "s/^/+suite=/") +test=$$(e
 bench_verdict = $$(grep -v '^- ' $(1) | tail -n 1 || true)
 bench_judge = printf '%-28s %8s  %s\n' "$(1)" "$(2)" "$$verdict"; [ "$$verdict" = "BENCH PASS" ] || failed=1
 
-.PHONY: cases cases-range sim sim-range sim-four-state sim-park-bound-fault FORCE
+.PHONY: cases cases-range sim sim-range sim-four-state sim-park-bound-fault sim-range-take-fault FORCE
 
 FORCE:
 
@@ -80,4 +80,22 @@ RANGE_BENCH_RUNS ?= workload stalls boundaries overflow range/rate range/banks r
 sim-range: rtl-range
 	+@$(MAKE) --no-print-directory sim BENCH_DIR=build/sim-range BENCH_RUNS='$(RANGE_BENCH_RUNS)' \
 	  BENCH_RTL='$$(RANGE_LANE_RTL) macros/fakeregfile_128x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv' \
-	  BENCH_TB='$(addprefix build/range/,$(BENCH_TB))'
+	  BENCH_TB='$(addprefix build/range/,$(BENCH_TB) tb/wfe_result_take.sv)'
+
+# the range result side's take check, seen to fail: with the fifo's full flag held low, the stall runs
+# must leave a beat untaken
+RANGE_FAULT_BUILD = build/range-take-fault
+
+sim-range-take-fault: rtl-range
+	@rm -rf $(RANGE_FAULT_BUILD) && mkdir -p $(RANGE_FAULT_BUILD) && cp -r build/range/rtl build/range/tb $(RANGE_FAULT_BUILD)/
+	@sed -i 's/assign fifo_high_next = .*;/assign fifo_high_next = 1'"'"'b0;/' $(RANGE_FAULT_BUILD)/rtl/lane_result.sv
+	@grep -q "fifo_high_next = 1'b0;" $(RANGE_FAULT_BUILD)/rtl/lane_result.sv \
+	  || { echo "sim-range-take-fault: the fifo's full flag was not found in the range RTL"; exit 1; }
+	@$(MAKE) --no-print-directory sim BENCH_DIR=build/sim-range-take-fault BENCH_RUNS="stalls backpressure:1" \
+	  BENCH_RTL='$(RANGE_FAULT_BUILD)/rtl/wfe_pkg.sv $(filter-out %/wfe_pkg.sv,$(sort $(wildcard $(RANGE_FAULT_BUILD)/rtl/*.sv))) macros/fakeregfile_128x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv' \
+	  BENCH_TB='$(addprefix $(RANGE_FAULT_BUILD)/,$(BENCH_TB) tb/wfe_result_take.sv)' > build/sim-range-take-fault.log 2>&1 \
+	  && { echo "the range result side's take check passed with the full flag held low: it cannot see a lost beat"; exit 1; } \
+	  || true
+	@grep -q 'result side did not take the beat' build/sim-range-take-fault/*.log \
+	  && echo "the range result side's take check fails with the full flag held low, as it must"
+

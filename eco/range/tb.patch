@@ -1,3 +1,25 @@
+--- a/tb/wfe_result_take.sv
++++ b/tb/wfe_result_take.sv
+@@ -0,0 +1,19 @@
++module wfe_result_take (
++  input logic clk,
++  input logic rst_n,
++  input logic in_valid,
++  input logic consume
++);
++
++  // The range revision has no parking queue, so a beat that reaches the result side must be taken in
++  // the cycle it arrives (specification, Range revision, Skid and lane enable).
++  always @(posedge clk) begin
++    if (rst_n) begin
++      assert (!in_valid || consume)
++        else $error("result side did not take the beat that arrived, and the range revision has no parking queue");
++    end
++  end
++
++endmodule
++
++bind lane_result wfe_result_take u_take (.clk(clk), .rst_n(rst_n), .in_valid(in_valid), .consume(consume));
 --- a/tb/wfe_tb.sv
 +++ b/tb/wfe_tb.sv
 @@ -27,6 +27,7 @@
@@ -69,23 +91,6 @@
              if (first_accept < 0) begin
                first_accept = cycle;
              end
---- a/tb/wfe_tb_sink.sv
-+++ b/tb/wfe_tb_sink.sv
-@@ -51,10 +51,14 @@
- 
-   initial begin
-     string name;
-+    string suite;
- 
-     errors = 0;
-     received = 0;
-     if ($value$plusargs("test=%s", name)) begin
-+      if ($value$plusargs("suite=%s", suite)) begin
-+        name = {suite, "/", name};
-+      end
-       $readmemh($sformatf("tests/cases/%s/exp%0d.hex", name, LANE), expected);
-     end
-   end
 --- a/tb/wfe_tb_ready.sv
 +++ b/tb/wfe_tb_ready.sv
 @@ -10,6 +10,12 @@
@@ -128,3 +133,20 @@
      end else begin
        left = left - 1;
        count = count + 1;
+--- a/tb/wfe_tb_sink.sv
++++ b/tb/wfe_tb_sink.sv
+@@ -51,10 +51,14 @@
+ 
+   initial begin
+     string name;
++    string suite;
+ 
+     errors = 0;
+     received = 0;
+     if ($value$plusargs("test=%s", name)) begin
++      if ($value$plusargs("suite=%s", suite)) begin
++        name = {suite, "/", name};
++      end
+       $readmemh($sformatf("tests/cases/%s/exp%0d.hex", name, LANE), expected);
+     end
+   end
