@@ -12,7 +12,14 @@ RANGE_LANE_RTL = $(RANGE_BUILD)/rtl/wfe_pkg.sv \
 RANGE_STARTS = -o $(LANE_RANGE_BUILD)/pdn.odb -o $(TOP_RANGE_BUILD)/eco.odb -o $(TOP_BUMP_TABLE)
 RANGE_LANE_VIEWS = TOP_LANE_LEF=$(LANE_RANGE_BUILD)/wfe_lane.lef TOP_LANE_LIB=$(LANE_RANGE_BUILD)/wfe_lane_ss.lib \
   TOP_LANE_FAST_LIB=$(LANE_RANGE_BUILD)/wfe_lane_ff.lib TOP_LANE_GDS=$(LANE_RANGE_BUILD)/final.gds
+# The range lane may also use the kit's hold buffers (HB1xp67 to HB4xp67 in LVT), which the base lane
+# bars with the other weak xp cells. Scan shift paths take most of the lane's hold buffers, and one
+# HB4xp67 gives about the delay of three BUFx2 in 40% of their area.
+RANGE_LANE_DONT_USE = $(filter-out *xp*_ASAP7*,$(LANE_DONT_USE)) A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* \
+  M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HB*_ASAP7_75t_SL
+
 range_make = $(MAKE) --no-print-directory LANE_BUILD=$(LANE_RANGE_BUILD) LANE_RTL='$$(RANGE_LANE_RTL)' \
+  LANE_DONT_USE='$(RANGE_LANE_DONT_USE)' \
   TOP_BUILD=$(TOP_RANGE_BUILD) $(RANGE_LANE_VIEWS) LANE_HANDOFF=build/handoff/lane_range \
   TOP_HANDOFF=build/handoff/top_range $(RANGE_STARTS)
 
@@ -65,12 +72,12 @@ synth-lane-range: $(LANE_RANGE_BUILD)/synth.v
 # flops are swapped as in the base floorplan.
 $(LANE_RANGE_BUILD)/import.stamp: $(LANE_RANGE_BUILD)/synth.v $(RANGE_BASE_LANE)/pdn.odb FORCE
 	$(call stamp,$(LANE_RANGE_BUILD)/synth.v $(RANGE_BASE_LANE)/pdn.odb $(LANE_COMMON) flow/range/base_def.tcl \
-	  flow/range/import.tcl flow/scan_swap.tcl,$(LANE_KIT) LANE_ROUTING_LAYERS)
+	  flow/range/import.tcl flow/scan_swap.tcl,$(LANE_KIT) RANGE_LANE_DONT_USE LANE_ROUTING_LAYERS)
 
 $(LANE_RANGE_BUILD)/pdn.odb: $(LANE_RANGE_BUILD)/import.stamp
-	$(call range_run,$(LANE_RANGE_BUILD),base_def,LANE_BUILD=$(LANE_RANGE_BUILD) RANGE_BASE_DB=$(RANGE_BASE_LANE)/pdn.odb \
+	$(call range_run,$(LANE_RANGE_BUILD),base_def,LANE_BUILD=$(LANE_RANGE_BUILD) LANE_DONT_USE='$(RANGE_LANE_DONT_USE)' RANGE_BASE_DB=$(RANGE_BASE_LANE)/pdn.odb \
 	  RANGE_BASE_DEF=$(LANE_RANGE_BUILD)/base_pdn.def $(PNR) flow/range/base_def.tcl)
-	$(call range_run,$(LANE_RANGE_BUILD),import,LANE_BUILD=$(LANE_RANGE_BUILD) LANE_NETLIST=$(LANE_RANGE_BUILD)/synth.v \
+	$(call range_run,$(LANE_RANGE_BUILD),import,LANE_BUILD=$(LANE_RANGE_BUILD) LANE_DONT_USE='$(RANGE_LANE_DONT_USE)' LANE_NETLIST=$(LANE_RANGE_BUILD)/synth.v \
 	  RANGE_BASE_DEF=$(LANE_RANGE_BUILD)/base_pdn.def $(PNR) flow/range/import.tcl)
 	@grep -h '^import:\|^scan:' $(LANE_RANGE_BUILD)/import.log
 
