@@ -767,6 +767,16 @@ def case_range_banks(depth):
              lane_word(FN_COUNT, RANGE_PEERS)]
     case.config(whole)
     case.add(query(rng, dense(5, 0, 560, rng, "small")))
+
+    # After a partition longer than the buffer the keys jump by more than the offset, so the head of the
+    # beat's first row is that row itself, and its walk ends in the beat's own window.
+    landing = [range_word(FN_SUM, 5), range_word(FN_COUNT, 9), range_word(FN_MIN, 3), range_word(FN_MAX, 20),
+               range_word(FN_SUM, 1), range_word(FN_COUNT, 400), range_word(FN_MAX, 0), range_word(FN_MIN, 64)]
+    for turn, length in ((0, 600), (1, 604), (5, 1024)):
+        case.config(rotate(landing, turn))
+        rows = dense(6, 0, length, rng, "small")
+        rows += dense(6, 5000, 4, rng, "small") + dense(6, 9000, 8, rng, "small")
+        case.add(query(rng, rows))
     return case
 
 
@@ -870,6 +880,15 @@ def case_range_keys(depth):
         case.config(rotate(refused, turn))
         case.add(query(rng, range_rows(rng, 40, part_lengths=(1, 20))))
         case.config(rotate(ignored, turn))
+        case.add(query(rng, range_rows(rng, 60, part_lengths=(1, 30))))
+
+    # under kind 1, n over 499 is an error for SUM and COUNT alone, and the ranking functions ignore n
+    ranked = [lane_word(FN_ROW_NUMBER, ROWS_PRECEDING, 500), lane_word(FN_RANK, ROWS_PRECEDING, 1023),
+              lane_word(FN_DENSE_RANK, ROWS_PRECEDING, 777), lane_word(FN_SUM, ROWS_PRECEDING, 500),
+              lane_word(FN_COUNT, ROWS_PRECEDING, 499), lane_word(FN_MIN, ROWS_PRECEDING, 600),
+              range_word(FN_SUM, 2), lane_word(FN_ROW_NUMBER, ROWS_PRECEDING, 1000)]
+    for turn in (0, 3):
+        case.config(rotate(ranked, turn))
         case.add(query(rng, range_rows(rng, 60, part_lengths=(1, 30))))
     return case
 
