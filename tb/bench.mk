@@ -74,7 +74,9 @@ sim-park-bound-fault:
 	  && echo "the parking queue's bound fails at one beat, as it must"
 
 # the range revision's runs, on its patched copies of the RTL and the testbench
-RANGE_BENCH_RUNS ?= workload stalls boundaries overflow range/rate range/banks range/walks range/deque \
+# The sign-off bench takes at most 12 runs, so the base runs backpressure and peers run on the range
+# RTL here only.
+RANGE_BENCH_RUNS ?= workload backpressure:1 backpressure:2 stalls peers boundaries overflow range/rate range/banks range/walks range/deque \
   range/keys range/mixed:1 range/mixed:2 range/reset
 
 sim-range: rtl-range
