@@ -202,6 +202,22 @@ yet, or has not passed, is marked open.
        behind the strip, chains walked by gated branch.
      - Run record Top hold repair and the top's whole sign-off
      - passes, 4,554 hold cells in the routed top
+   * - LR-6
+     - The range lane reaches 61.77% utilization against 55%. Its result
+       side keeps the base revision's eight-entry FIFO and two-entry parking
+       queue, sized for three beats in flight behind ``hold_req``, although
+       in the range revision those beats wait in the input skid, and the lane
+       enable stops stage 8 in the cycle after the result side fills. Scan
+       shift paths take 5,272 of the lane's 6,035 hold buffers.
+     - high
+     - Range revision only: a four-entry FIFO that is full at four, no
+       parking queue (1,702 flops fewer), and the kit's hold buffer cells
+       allowed in the range lane's layout.
+     - Every range testbench run with the assertion that the result side
+       takes each arriving beat (``make sim-range``), ``make
+       sim-range-take-fault``, and the range lane's utilization goal (run
+       record Range lane area)
+     - passes, 54.26% (run record Range lane area)
    * - RR-1
      - A walking kind 3 beat waits for the lane enable, which waits for the
        walk to end, so every walk hangs the engine.
@@ -239,11 +255,12 @@ yet, or has not passed, is marked open.
      - The three-beat skid takes 1,197 flops, the whole 8% allowance, and the
        flop estimate of 8,000 is low.
      - medium
-     - Skid kept (SR-1); 9,027 flops measured in 12 chains of at most 753;
-       utilization measured against 55%.
+     - Skid kept (SR-1), with the result side cut back (LR-6); 7,319 flops
+       measured in 12 chains of at most 610; utilization measured against
+       55%.
      - Range lane's floorplan check, scan shift and utilization goal (run
-       record Range lane)
-     - chains pass; utilization open at 61.77% (pending list)
+       records Range lane and Range lane area)
+     - passes, 54.26%
    * - RR-6
      - The high sum bits of a row of the beat itself are read from the key
        macro before that row is written, which sets the inexact bit on an

@@ -240,11 +240,9 @@ sign-off run, with a SHA256SUMS file.
 What is not signed off
 ======================
 
-The base revision is signed off at both levels. The range revision's lane
-misses the utilization for which the outline was sized: it fills 61.77% of
-the fixed outline against 55%, because its logic came to 32% more cells than
-the base lane where the plan took 8%. Every other check of the range lane
-passes, it routes clean, and the range top passes every check but the one
-that reads the lane's verdict (run record Release sign-off). Timing figures
-that involve the frame-buffer macros rest on their typical-only view with a
-10% derate and are estimates.
+Both revisions are signed off at both levels (run record Release sign-off).
+The range revision's lane fills 54.26% of the fixed outline against the 55%
+for which it was sized. Timing figures that involve the frame-buffer macros
+rest on their typical-only view with a 10% derate and are estimates, so the
+macros' own characterisation is still to be signed off. The range revision
+awaits approval of its null and overflow rules.

@@ -181,7 +181,7 @@ as the layout reports it (cells, taps and macros over the core).
      - 0
      - 0
      - 61.77%
-   * - `release_signoff`_ (four levels)
+   * - `release_signoff`_ (first run, four levels)
      - 912f53f
      - both revisions
      - clean whole sign-off: base PASS, range OPEN
@@ -191,6 +191,37 @@ as the layout reports it (cells, taps and macros over the core).
      - 0
      - 0
      - 51.68% and 61.77%
+
+   * - `range_area`_ (result side)
+     - 9af9c52
+     - range lane
+     - detailed route
+     - +27.1 (flow)
+     - 0
+     - +11.5 (flow)
+     - 0
+     - 0
+     - 55.09%
+   * - `range_area`_ (hold buffer cells)
+     - 8ec3193
+     - range lane
+     - whole sign-off, PASS but for the stale pending row and the record
+     - +50.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 54.26%
+   * - `release_signoff`_ (four levels)
+     - f48aa6d
+     - both revisions
+     - clean whole sign-off: all four PASS
+     - +104.7, +72.1, +50.2, +71.8
+     - 0
+     - +10.9, +10.1, +9.6, +10.0
+     - 0
+     - 0
+     - 51.68% and 54.26%
 
 .. _lane_deque_depth: lane_deque_depth.rst
 .. _lane_outline: lane_outline.rst
@@ -206,3 +237,4 @@ as the layout reports it (cells, taps and macros over the core).
 .. _closure_signoff: closure_signoff.rst
 .. _range_lane: range_lane.rst
 .. _release_signoff: release_signoff.rst
+.. _range_area: range_area.rst

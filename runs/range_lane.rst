@@ -38,7 +38,8 @@ The range logic came to 34,371 cells at synthesis, 32% over the base lane's 26,0
 plan took 8%. Most of it is the three-beat skid of 1,194 flops that review case SR-1 requires,
 the 16 compares of the walk and the kind 3 selects. At the fixed outline the lane fills 61.77%,
 against the 55% it was sized for at RTL freeze. It routes with no violation at this density.
-The miss stands in the pending list; it also leaves the range top's check of levels open.
+The miss stood in the pending list and left the range top's check of levels open, until the
+changes in the run record Range lane area brought the lane to 54.26%.
 
 =====================================  ===============  ===============
 Figure                                 Base lane        Range lane

@@ -1,58 +1,99 @@
 Release sign-off
 ================
 
-Release 1.0 was built and signed off from a fresh clone of 912f53f with an empty ``build/``
-folder, by ``make signoff SIGNOFF_FLAGS=--record`` followed by ``make handoff``. The run rebuilt
-every level of both revisions from the RTL, the range revision from its patch, ran the project's
-own checks on the same layouts and wrote the hand-off folders of both revisions without building
-anything again. The commits after 912f53f change only documents and run records. The verdicts::
+Release 1.0 was built and signed off from a fresh clone of f48aa6d with an empty ``build/``
+folder, by ``make signoff SIGNOFF_FLAGS=--record`` followed by ``make handoff``, in 73 minutes
+on 15 cores. The run rebuilt every level of both revisions from the RTL, the range revision
+from its patch, ran the project's own checks on the same layouts and wrote the hand-off
+folders of both revisions without building any layout again. The commits after f48aa6d
+change only documents, run records and the list of runs of ``make sim-range``, which
+``make signoff`` does not use. The verdicts::
 
     SIGNOFF PASS wfe_lane-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN wfe_lane-range (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wfe_lane-range: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS wfe_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    SIGNOFF OPEN wfe_top-range (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS wfe_top-range: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The range lane misses only its utilization goal, and the range top only the check that reads
-the lane's verdict::
+The record check is not applicable because ``--record`` writes ``runs/signoff.csv`` from this
+run. The range lane meets its utilization goal::
 
-    fail utilisation_pct: 61.769 (at most 55) [open: 61.77% at the fixed outline ...]
-    fail wfe_lane: build/signoff/wfe_lane-range/report.json says OPEN [open: ...]
+    goals utilisation_pct pass 54.255 (at most 55)
+    levels wfe_lane pass build/signoff/wfe_lane-range/report.json says PASS
 
-Both rows stand in the pending list with their cause (run record Range lane). Every own check
-passed for both revisions: scan shift through all 106 chains, the four-state reset check (51
-items), flat timing of the top with eight lanes in both modes, the SLVT share, the drop shares,
-and the comparison of the range revision's rows, macros, pins and grid with the base's.
+Every own check passed for both revisions: scan shift through all 106 chains, the four-state
+reset check (51 items), flat timing of the top with eight lanes in both modes, the SLVT share,
+the drop shares, and the comparison of the range revision's rows, macros, pins and grid with
+the base's. The base revision's layouts and figures equal those of the first release run
+below, so the flow repeats exactly from a clean clone.
 
-An earlier clean run, from 72f3638, gave the same verdicts, but its top had been built on the
-placed lane's abstract and with the lane's slow view in place of the fast one: the top's lane
-views were found by wildcard and exported to the sub-makes of the run before the lane existed.
-Its top had 5,498 delay cells and +42.5 ps of setup, and ``make handoff`` built the top again
-afterwards. The views are now named by fixed paths (02e53d1), and this run's layouts equal
-those of the closure runs.
+First release run
+-----------------
+
+A first clean run, from 912f53f, passed the base revision and left the range revision open.
+The range lane filled 61.77% of its outline against 55% (``fail utilisation_pct: 61.769 (at
+most 55)``), and the range top failed only the check that reads the lane's verdict. The run
+record Range lane area gives the cause and the fix. An earlier clean run, from 72f3638, had
+built its top on the placed lane's abstract, because the top's lane views were found by
+wildcard before the lane existed. The views are named by fixed paths since 02e53d1.
 
 Figures
 -------
 
+Sign-off figures, and own-check figures where a make target is named:
+
 =====================================  ===========  ===========  ===========  ===========
 Figure                                 Base lane    Base top     Range lane   Range top
 =====================================  ===========  ===========  ===========  ===========
-Setup at SS                            +104.7 ps    +72.1 ps     +42.3 ps     +72.1 ps
-Hold at FF                             +10.9 ps     +10.1 ps     +10.1 ps     +6.1 ps
-Flat timing, setup and hold                         +66.3,                    +38.8,
-                                                    +10.7 ps                  +10.6 ps
-Static drop, worst rail                0.45%        1.89%        0.27%        1.96%
-Drop of lane and top together                       2.25%                     2.20%
-SLVT share                             1.3%         1.1%         8.5%         1.1%
-Utilization                            51.68%                    61.77%
-Cells at synthesis                     26,055       16,806       34,371       16,806
-Scan chains                            12 x 620     10 x 646     12 x 753     10 x 646
-Hold delay cells in the top                         4,554                     5,158
-Clock latency, skew at SS              217, 20 ps   416, 14 ps   239, 33 ps   416, 14 ps
-Port skew                              8 ps         10 ps        18 ps        10 ps
-Power (workload run)                   66.1 mW      547.8 mW     68.6 mW      567.9 mW
-ROWS workload                          1.0, 11      1.0, 11      1.0, 11      1.0, 11
-Cells of every level                                225,122                   291,650
+Setup at SS                            +104.7 ps    +72.1 ps     +50.2 ps     +71.8 ps
+Hold at FF                             +10.9 ps     +10.1 ps     +9.6 ps      +10.0 ps
+Flat timing, setup and hold                         +66.3,                    +45.8,
+(``make check-flat-timing``, func)                  +10.7 ps                  +10.7 ps
+Flat timing in shift mode                           +6,785.2,                 +6,714.6,
+                                                    +10.7 ps                  +10.7 ps
+Static drop, worst rail                0.45%        1.89%        0.24%        1.92%
+Drop of lane and top together                       2.25%                     2.16%
+SLVT share (``make check-vt-share``)   1.3%         1.1%         5.1%         1.1%
+Utilization                            51.68%                    54.26%
+Cells at synthesis                     26,055       16,806       31,161       16,806
+Flops                                  7,433        6,459        7,319        6,459
+Scan chains                            12 x 620     10 x 646     12 x 610     10 x 646
+Hold delay cells                       4,191        4,554        5,104        4,787
+Clock latency, skew at SS              217, 20 ps   415, 14 ps   222, 25 ps   415, 14 ps
+Port skew                              8 ps         10 ps        11 ps        10 ps
+Power (workload run)                   66.1 mW      547.8 mW     67.2 mW      556.5 mW
+ROWS workload, beats/cycle, latency    1.0, 11      1.0, 11      1.0, 11      1.0, 11
+RANGE rate case                                                  0.339        0.339
+Coverage, lines and branches           100%, 100%   100%, 99.3%  100%, 100%   100%, 99.5%
+Mutants caught, all and control        90%, 95%     93%, 100%    90%, 100%    97%, 90%
+Cells of every level                                225,122                   265,970
 =====================================  ===========  ===========  ===========  ===========
 
-The figures of ``runs/signoff.csv`` are this run's. The hand-off folders are
-``build/handoff/lane``, ``top``, ``lane_range`` and ``top_range`` of that clone.
+Hold delay cells are the cells that hold repair added, counted in the final DEF. The figures
+of ``runs/signoff.csv`` are this run's. The hand-off folders are ``build/handoff/lane``,
+``top``, ``lane_range`` and ``top_range`` of that clone.
+
+Mutant survivors
+----------------
+
+Each sign-off run draws 30 mutants from all the logic and 20 from control logic. These
+survived, and none has a test that kills it:
+
+* Both lanes: bit 33 of the middle-beat counter stuck at 0 needs a peer group of 2^33 beats.
+* Both lanes: the key macro's write enable stuck at 1 writes the beat in stage 6 early, at an
+  address that no read of the following cycles uses. Reasoned, not proved.
+* Base lane: ``toggle[109]`` of the same counter's prefix network stuck at 1. By its place in
+  that network it shows only in a group far longer than the bench's runs. Not analysed further.
+* Base lane (control): the inverted shift condition of parking-queue entry 1 changes only an
+  entry beyond the queue's count, since the queue never holds more than two beats (the bound
+  assertion). Reasoned, not proved.
+* Range lane: ``relative != 0`` in the walk's buffered rows is redundant (run record Range lane
+  area). Reasoned, not proved.
+* Both tops: the write clock of one sum macro inverted writes half a cycle early, with the same
+  address and data, which the zero-delay bench cannot tell apart.
+* Base top: ``stall`` stuck at 0 in lane 4's buffer write enable writes a stalled beat twice,
+  with the same address and data. Reasoned, not proved.
+* Range top (control): ``held_open`` of lane 0 stuck at 1 while no beat is loaded. It fails
+  ``+test=stalls`` and ``+test=peers`` when every lane carries it, and ``make sim-range`` runs
+  both, but in lane 0 alone it survives the twelve runs of the sign-off bench.
+* Range top (control): the walk's sum address taking the next window in the walk's last cycle
+  as well. Not analysed.

@@ -18,18 +18,18 @@ wfe_lane-range,bench_beats_per_cycle,1
 wfe_lane-range,bench_cycles,2368
 wfe_lane-range,bench_latency_cycles,11
 wfe_lane-range,bench_range_beats_per_cycle,0.339169
-wfe_lane-range,cell_area_um2,6952.92
+wfe_lane-range,cell_area_um2,5824.35
 wfe_lane-range,core_area_um2,15020.7
 wfe_lane-range,die_area_um2,15288.2
 wfe_lane-range,excepted_endpoints,0
 wfe_lane-range,exceptions,2
-wfe_lane-range,hold_slack_ns,0.010098
+wfe_lane-range,hold_slack_ns,0.009633
 wfe_lane-range,period_ns,1
-wfe_lane-range,power_mw,68.5858
-wfe_lane-range,setup_slack_ns,0.042339
-wfe_lane-range,synth_cells,34371
-wfe_lane-range,timed_endpoints,37994
-wfe_lane-range,wire_length_um,349544
+wfe_lane-range,power_mw,67.166
+wfe_lane-range,setup_slack_ns,0.050159
+wfe_lane-range,synth_cells,31161
+wfe_lane-range,timed_endpoints,31150
+wfe_lane-range,wire_length_um,305070
 wfe_top-base,bench_beats_per_cycle,1
 wfe_top-base,bench_cycles,2368
 wfe_top-base,bench_latency_cycles,11
@@ -50,16 +50,16 @@ wfe_top-range,bench_beats_per_cycle,1
 wfe_top-range,bench_cycles,2368
 wfe_top-range,bench_latency_cycles,11
 wfe_top-range,bench_range_beats_per_cycle,0.339169
-wfe_top-range,cell_area_um2,4730.86
+wfe_top-range,cell_area_um2,4725.01
 wfe_top-range,core_area_um2,86369.4
 wfe_top-range,die_area_um2,152827
 wfe_top-range,excepted_endpoints,216
 wfe_top-range,exceptions,10
-wfe_top-range,hold_slack_ns,0.006139
+wfe_top-range,hold_slack_ns,0.010044
 wfe_top-range,max_delays_ns,1
 wfe_top-range,period_ns,1
-wfe_top-range,power_mw,567.941
-wfe_top-range,setup_slack_ns,0.07214
+wfe_top-range,power_mw,556.535
+wfe_top-range,setup_slack_ns,0.071768
 wfe_top-range,synth_cells,16806
 wfe_top-range,timed_endpoints,37021
-wfe_top-range,wire_length_um,955162
+wfe_top-range,wire_length_um,954635

@@ -19,28 +19,28 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Release 1.0 holds both revisions. The base revision supports ROWS frames and RANGE frames
-bounded by peers; the range revision adds RANGE frames with a value offset and is built as a
-patch and an ECO on the frozen base (`eco/range/`). Figures come from the clean whole
-sign-off run of release 1.0 (`runs/release_signoff.rst`, made at 912f53f) and the
-project's own checks on the same layouts.
+Release 1.0 holds both revisions, and both are signed off at both levels. The base revision
+supports ROWS frames and RANGE frames bounded by peers; the range revision adds RANGE frames
+with a value offset and is built as a patch and an ECO on the frozen base (`eco/range/`).
+Figures come from the clean whole sign-off run of release 1.0 (`runs/release_signoff.rst`,
+made at f48aa6d) and the project's own checks on the same layouts.
 
 | Target | Limit | Base lane | Base top | Range lane | Range top |
 |---|---|---|---|---|---|
 | Sustained throughput, ROWS (`+test=workload`) | 1 beat per cycle | 1.0 | 1.0 | 1.0 | 1.0 |
 | Latency, ROWS frames | at most 15 cycles | 11 | 11 | 11 | 11 |
-| RANGE offset frames, rate case | none set | | | 0.339 beats per cycle | |
-| Setup slack at SS, both modes | at least 0 | +104.7 ps | +72.1 ps | +42.3 ps | +72.1 ps |
-| Hold slack at FF, both modes | at least 0 | +10.9 ps | +10.1 ps | +10.1 ps | +6.1 ps |
-| Flat timing, top with eight lanes (`make check-flat-timing`) | at least 0 | | setup +66.3 ps, hold +10.7 ps | | setup +38.8 ps, hold +10.6 ps |
-| Static IR drop | lane 1.0%, top 2.0%, 3% together | 0.45% | 1.89% (2.25% together) | 0.27% | 1.96% (2.20% together) |
-| SLVT share (`make check-vt-share`) | at most 28% of cells | 1.3% | 1.1% | 8.5% | 1.1% |
-| Utilization at the fixed lane outline | 55% with the range logic | 51.68% | | 61.77% (missed) | |
+| RANGE offset frames, rate case | none set | | | 0.339 beats per cycle | 0.339 beats per cycle |
+| Setup slack at SS, both modes | at least 0 | +104.7 ps | +72.1 ps | +50.2 ps | +71.8 ps |
+| Hold slack at FF, both modes | at least 0 | +10.9 ps | +10.1 ps | +9.6 ps | +10.0 ps |
+| Flat timing, top with eight lanes (`make check-flat-timing`) | at least 0 | | setup +66.3 ps, hold +10.7 ps | | setup +45.8 ps, hold +10.7 ps |
+| Static IR drop | lane 1.0%, top 2.0%, 3% together | 0.45% | 1.89% (2.25% together) | 0.24% | 1.92% (2.16% together) |
+| SLVT share (`make check-vt-share`) | at most 28% of cells | 1.3% | 1.1% | 5.1% | 1.1% |
+| Utilization at the fixed lane outline | 55% with the range logic | 51.68% | | 54.26% | |
 | Outline | lane 15,290 um^2, top 152,830 um^2, 3:2 | 110.808 x 137.97 um | 478.872 x 319.14 um | same | same |
-| Scan chains (`make check-scan`) | at most 800 flops | 12 x 620 | 10 x 646 | 12 x 753 | 10 x 646 |
-| Cells at synthesis (estimates: about 26,000 and 17,000) | ceilings 52,000 and 34,000 | 26,055 | 16,806 | 34,371 | 16,806 |
-| Hold delay cells in the routed top | | | 4,554 (10,130 before) | | 5,158 |
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN (utilization) | OPEN (levels: the range lane) |
+| Scan chains (`make check-scan`) | at most 800 flops | 12 x 620 | 10 x 646 | 12 x 610 | 10 x 646 |
+| Cells at synthesis (estimates: about 26,000 and 17,000) | ceilings 52,000 and 34,000 | 26,055 | 16,806 | 31,161 | 16,806 |
+| Hold delay cells | | 4,191 | 4,554 (10,130 before) | 5,104 | 4,787 |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
 ## Required tools
 
@@ -64,24 +64,28 @@ testbench changes are patches in `eco/range/`, applied by make to a copy under `
 
 ## Status
 
-Release 1.0 is the commit that records `runs/release_signoff.rst`; its build inputs are those of 912f53f. Its clean whole sign-off (`runs/release_signoff.rst`)
-gives SIGNOFF PASS for both levels of the base revision, and the project's own checks pass for
-both revisions. The range revision is not signed off: its lane fills 61.77% of the fixed outline
-against the 55% it was sized for, because the range logic came to 32% more cells than the base
-lane where the plan took 8% (the three-beat skid that review case SR-1 requires, the 16 compares
-of the head walk and the kind 3 selects). Every other check of the range lane passes and it routes
-clean; the range top passes every check but the one that reads the lane's verdict. Both rows
-stand in `signoff/pending`.
+Release 1.0 is the commit that records the clean run of f48aa6d in `runs/release_signoff.rst`;
+its build inputs are those of f48aa6d. That run gives SIGNOFF PASS for the lane and the top of
+both revisions, and the project's own checks pass for both revisions. `signoff/pending` is
+empty. Nothing is open against the specification's targets.
 
 The RTL of the base revision was frozen at c0a2168 and changed once after it, for a review
 finding (doc/spec.rst, section RTL freeze): each lane's parking queue holds two beats, not four,
-and DEQUE_DEPTH is 11.
+and DEQUE_DEPTH is 11. The range revision reached its 55% only after its result side was cut
+back, because the input skid makes the base revision's spare FIFO entries and parking queue
+redundant there, and after its layout was allowed the kit's hold buffer cells
+(`runs/range_area.rst`).
 
 Known weaknesses: results that touch the frame-buffer macros rest on their typical-only timing
 view with a 10% derate and are estimates. Hold at FF is about +10 ps at every level, and the
 top's repair keeps 25 ps more on paths into the lanes, because sign-off's extraction reads the
 lanes' long clock branch slower than the flow's; those paths take many of the top's delay cells.
 The ingress inputs take most of the rest, since a port budget's reference pin earns no credit for
-the common clock path. The key
-macros are written but not read in the base revision. The lane's DRC pass rests on the sign-off
-command's sampled windows.
+the common clock path. Scan shift paths take most of each lane's hold cells, because chains
+stitched by location hop between gated clock branches. The key macros are written but not
+read in the base revision, and the range revision reads all eight macros at every enabled edge,
+so a ROWS workload draws more power there (67.2 against 66.1 mW a lane). Under backpressure the
+range revision stalls a little more often than the base (`runs/range_area.rst`). The lane's DRC
+pass rests on the sign-off command's sampled windows. Twelve mutant survivors over the four
+levels have no test that kills them. `runs/release_signoff.rst` lists each with its reason;
+most of those reasons are argued rather than proved, and one survivor is not analysed.
