@@ -890,6 +890,25 @@ def case_range_keys(depth):
     for turn in (0, 3):
         case.config(rotate(ranked, turn))
         case.add(query(rng, range_rows(rng, 60, part_lengths=(1, 30))))
+
+    # Keys rising by one under running sums that pass 2^64 every few rows, so a frame's sum needs the
+    # high bits of the row before its head exactly, and heads that move four rows a beat take them from
+    # the walk's register of high bits.
+    climbing = [range_word(FN_SUM, 0), range_word(FN_SUM, 1), range_word(FN_SUM, 2), range_word(FN_SUM, 3),
+                range_word(FN_SUM, 4), range_word(FN_SUM, 5), range_word(FN_SUM, 6), range_word(FN_SUM, 7)]
+    for turn in (0, 4):
+        case.config(rotate(climbing, turn))
+        rows = [(31, key, rng.randint(1 << 60, 1 << 61)) for key in range(400)]
+        case.add(query(rng, rows))
+
+    # The stream ends on a peer group of three beats that only an empty last beat closes, so the
+    # last result of every peer-bounded lane leaves only if the closed beat is sent once the middle
+    # beats are out, with nothing behind it.
+    closing = [lane_word(FN_SUM, RANGE_PEERS), range_word(FN_SUM, 0), lane_word(FN_COUNT, RANGE_PEERS),
+               range_word(FN_MAX, 3), lane_word(FN_MIN, RANGE_PEERS), range_word(FN_COUNT, 100),
+               lane_word(FN_RANK, RANGE_PEERS), lane_word(FN_SUM)]
+    case.config(closing)
+    case.add(query(rng, [(30, 1, 2)] * 12, empty_tail=True))
     return case
 
 
