@@ -213,7 +213,7 @@ as the layout reports it (cells, taps and macros over the core).
      - 0
      - 54.26%
    * - `release_signoff`_ (four levels)
-     - f48aa6d
+     - d0e282b
      - both revisions
      - clean whole sign-off: all four PASS
      - +104.7, +72.1, +50.2, +71.8

@@ -73,20 +73,20 @@ The whole sign-off of the range lane at 8ec3193 passed every check but two: the 
 check, because the pending row for utilization no longer had anything under it, and the
 record check, whose figures were those of the release 1.0 run. The row was removed
 (f48aa6d). Sign-off read setup +50.2 ps at SS, hold +9.6 ps at FF and 67.2 mW in the
-workload run. The clean run from f48aa6d gave the same figures and SIGNOFF PASS for the range
-lane and the range top (run record Release sign-off). In that run the range top needed 4,787
+workload run. The clean runs from f48aa6d and d0e282b gave the same figures and SIGNOFF PASS for the
+range lane and the range top (run record Release sign-off). In that run the range top needed 4,787
 hold delay cells, 371 fewer than with the old range lane, and flat timing of the top with
 eight range lanes reads setup +45.8 ps and hold +10.7 ps.
 
 Mutants
 -------
 
-The range lane's mutant run left four survivors of 50. Two new range cases came from them:
-ranking functions under kind 1 with n over 499, which kill the moving-sum error check stuck
-at 1 for every function, and walks that end on the beat's own first row after a partition
-longer than the buffer. The other three stay. A stuck bit 33 of the middle-beat counter
-needs a peer group of 2^33 beats. The key macro's write enable stuck at 1 only writes the beat
-in stage 6 early, and at an address that no later window of a walk reads. The term
-``relative != 0`` in the walk's buffered rows is redundant, because a window reaches the
-beat's own rows only after the beat has been written, and a walking row's threshold is never
-above the beat's first key. These two were reasoned, not proved equivalent.
+The range lane's mutant run left four survivors of 50, and two of them got new parts in the
+range cases. Ranking functions under kind 1 with n over 499 kill the moving-sum error check stuck
+at 1 for every function. Walks that end on the beat's own first row, after a partition longer
+than the buffer, did not kill the term ``relative != 0`` in the walk's buffered rows. That term
+is redundant, because a window reaches the beat's own rows only after the beat has been
+written, and a walking row's threshold is never above the beat's first key. A stuck bit 33 of
+the middle-beat counter needs a peer group of 2^33 beats. The key macro's write enable stuck
+at 1 only writes the beat in stage 6 early, at an address that no later window of a walk
+reads. That equivalence and the redundant term were reasoned, not proved.

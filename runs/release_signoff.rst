@@ -1,13 +1,12 @@
 Release sign-off
 ================
 
-Release 1.0 was built and signed off from a fresh clone of f48aa6d with an empty ``build/``
-folder, by ``make signoff SIGNOFF_FLAGS=--record`` followed by ``make handoff``, in 73 minutes
+Release 1.0 was built and signed off from a fresh clone of d0e282b with an empty ``build/``
+folder, by ``make signoff SIGNOFF_FLAGS=--record`` followed by ``make handoff``, in 78 minutes
 on 15 cores. The run rebuilt every level of both revisions from the RTL, the range revision
 from its patch, ran the project's own checks on the same layouts and wrote the hand-off
-folders of both revisions without building any layout again. The commits after f48aa6d
-change only documents, run records and the list of runs of ``make sim-range``, which
-``make signoff`` does not use. The verdicts::
+folders of both revisions without building any layout again. The commits after d0e282b
+change only documents and run records. The verdicts::
 
     SIGNOFF PASS wfe_lane-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS wfe_lane-range: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -23,8 +22,10 @@ run. The range lane meets its utilization goal::
 Every own check passed for both revisions: scan shift through all 106 chains, the four-state
 reset check (51 items), flat timing of the top with eight lanes in both modes, the SLVT share,
 the drop shares, and the comparison of the range revision's rows, macros, pins and grid with
-the base's. The base revision's layouts and figures equal those of the first release run
-below, so the flow repeats exactly from a clean clone.
+the base's. A clean run from f48aa6d, before the last two test changes, gave the same
+verdicts and the same figures for every level except the mutant counts, so the flow repeats
+exactly from a clean clone, and the base revision's figures also equal those of the first
+release run below.
 
 First release run
 -----------------
@@ -64,7 +65,7 @@ Power (workload run)                   66.1 mW      547.8 mW     67.2 mW      55
 ROWS workload, beats/cycle, latency    1.0, 11      1.0, 11      1.0, 11      1.0, 11
 RANGE rate case                                                  0.339        0.339
 Coverage, lines and branches           100%, 100%   100%, 99.3%  100%, 100%   100%, 99.5%
-Mutants caught, all and control        90%, 95%     93%, 100%    90%, 100%    97%, 90%
+Mutants caught, all and control        90%, 95%     93%, 100%    90%, 100%    97%, 95%
 Cells of every level                                225,122                   265,970
 =====================================  ===========  ===========  ===========  ===========
 
@@ -75,7 +76,7 @@ of ``runs/signoff.csv`` are this run's. The hand-off folders are ``build/handoff
 Mutant survivors
 ----------------
 
-Each sign-off run draws 30 mutants from all the logic and 20 from control logic. These
+Each sign-off run draws 30 mutants from all the logic and 20 from control logic. These eleven
 survived, and none has a test that kills it:
 
 * Both lanes: bit 33 of the middle-beat counter stuck at 0 needs a peer group of 2^33 beats.
@@ -92,8 +93,13 @@ survived, and none has a test that kills it:
   address and data, which the zero-delay bench cannot tell apart.
 * Base top: ``stall`` stuck at 0 in lane 4's buffer write enable writes a stalled beat twice,
   with the same address and data. Reasoned, not proved.
-* Range top (control): ``held_open`` of lane 0 stuck at 1 while no beat is loaded. It fails
-  ``+test=stalls`` and ``+test=peers`` when every lane carries it, and ``make sim-range`` runs
-  both, but in lane 0 alone it survives the twelve runs of the sign-off bench.
-* Range top (control): the walk's sum address taking the next window in the walk's last cycle
-  as well. Not analysed.
+* Range top (control): the walk's sum address taking the next window also in the walk's last
+  cycle. That register then feeds only the sum read at the next beat's entry edge, which
+  belongs to no resolving cycle, since the high bits of a walk come from the key macros and its
+  register of high bits. Reasoned, not proved.
+
+Two survivors of earlier runs got tests in the range cases, and neither survives now: the
+moving-sum error check stuck at 1 for every function, and the held-beat state of lane 0 stuck
+open, which fails only where a stream ends on a peer group that an empty last beat closes. A
+third test, running sums that pass 2^64 every few rows under walks of four rows a beat, was
+added for the walk's sum address and does not kill it.

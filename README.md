@@ -23,7 +23,7 @@ Release 1.0 holds both revisions, and both are signed off at both levels. The ba
 supports ROWS frames and RANGE frames bounded by peers; the range revision adds RANGE frames
 with a value offset and is built as a patch and an ECO on the frozen base (`eco/range/`).
 Figures come from the clean whole sign-off run of release 1.0 (`runs/release_signoff.rst`,
-made at f48aa6d) and the project's own checks on the same layouts.
+made at d0e282b) and the project's own checks on the same layouts.
 
 | Target | Limit | Base lane | Base top | Range lane | Range top |
 |---|---|---|---|---|---|
@@ -64,8 +64,8 @@ testbench changes are patches in `eco/range/`, applied by make to a copy under `
 
 ## Status
 
-Release 1.0 is the commit that records the clean run of f48aa6d in `runs/release_signoff.rst`;
-its build inputs are those of f48aa6d. That run gives SIGNOFF PASS for the lane and the top of
+Release 1.0 is the commit that records the clean run of d0e282b in `runs/release_signoff.rst`;
+its build inputs are those of d0e282b. That run gives SIGNOFF PASS for the lane and the top of
 both revisions, and the project's own checks pass for both revisions. `signoff/pending` is
 empty. Nothing is open against the specification's targets.
 
@@ -86,6 +86,6 @@ stitched by location hop between gated clock branches. The key macros are writte
 read in the base revision, and the range revision reads all eight macros at every enabled edge,
 so a ROWS workload draws more power there (67.2 against 66.1 mW a lane). Under backpressure the
 range revision stalls a little more often than the base (`runs/range_area.rst`). The lane's DRC
-pass rests on the sign-off command's sampled windows. Twelve mutant survivors over the four
+pass rests on the sign-off command's sampled windows. Eleven mutant survivors over the four
 levels have no test that kills them. `runs/release_signoff.rst` lists each with its reason;
-most of those reasons are argued rather than proved, and one survivor is not analysed.
+most of those reasons are argued rather than proved.
