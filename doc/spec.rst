@@ -561,9 +561,37 @@ it read. Write enables are active only when the stage advances.
 
 The macro is ``fakeregfile_128x64``, reached only through the wrapper
 ``wfe_ram_128x64``. It measures 8.36 x 33.6 um, has one read and one write
-port with ``rclk`` and ``wclk`` both on the lane clock, all signal pins on its
-west edge in M4 and obstructions on M1 to M4. Its write mask is tied high. The
-simulation model is the project's own.
+port, all signal pins on its west edge in M4 and obstructions on M1 to M4. Its
+write mask is tied high. The simulation model is the project's own.
+
+The macro draws most of its power at ``rclk`` and ``wclk``, at every edge
+that reaches them, whatever its enables. The wrapper therefore clocks each
+port through a clock gate of its own (``wfe_clock_gate``), enabled by the
+port's enable, so a macro's clock pin toggles only in the cycles in which the
+port reads or writes. In scan shift the gates pass every edge, as every other
+gate does.
+
+In the base revision only kind 1 SUM frames read the buffer, and a
+configuration beat starts a partition, so no read reaches a row written under
+another word. All eight macros of a lane share one enable register,
+``buffer_access``, which is 1 in exactly the cycles that write a kind 1 SUM
+beat's rows, and in those the beat's heads are read. The key macros take part
+because they hold S[72:64]. Under every other word the buffer's clocks stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Macro port
+     - Clocked at the edge where (base revision)
+   * - Sum and key, write
+     - A kind 1 SUM beat without a configuration error moves from stage 6 to
+       stage 7.
+   * - Sum and key, read
+     - The same edge: the beat's heads are read as its rows are written.
+
+The range revision's enables are given in section Range revision, Frame-buffer
+clocks.
 
 Its Liberty is a typical view only, with a clock-to-output time of 218 ps and
 setup and hold of 50 ps. It is derated by 10% at every corner, to 240 ps and
@@ -807,7 +835,8 @@ stop on the stall that it raises (section Skid and lane enable).
 
 Clock gates come only from the wrapper ``wfe_clock_gate``, an integrated clock
 gate whose test enable is ``scan_en``. There is one gate for each pipeline
-stage or register bank, enabled by the stage's valid and advance. Gates of
+stage or register bank, enabled by the stage's valid and advance, and one for
+each frame-buffer macro port (section Frame buffer). Gates of
 banks that hold state with a reset value are also enabled while reset is
 asserted.
 
@@ -892,6 +921,14 @@ The queue now has two entries, an assertion in the testbench holds it to that
 bound, and DEQUE_DEPTH moved from 8 to 11, the value that now comes nearest
 26,000 cells (section Budgets). Ports, outline and pins are unchanged, and the
 utilization at the fixed outline is given in the README.
+
+A second change followed the power report of release 1.0. Each lane drew
+66.1 mW in the workload run, of which 44.1 mW was the eight macros' clock pins,
+which toggled at every edge. Each macro port now has a clock gate in the RAM
+wrapper, enabled only in the cycles in which the port is used (section Frame
+buffer), and in the base revision only kind 1 SUM rows are written into the
+buffer. The lane's ports, outline, pins, macro placement and power grid are
+unchanged.
 
 Range revision
 ==============
@@ -1214,6 +1251,39 @@ between the two, so the kind 1 beat starts a partition. For the same reason a
 kind 1 MIN or MAX beat in stage 6 behind a kind 3 MIN or MAX beat is given an
 empty deque window, since the deque's select serves the kind 3 beat in that
 cycle.
+
+Frame-buffer clocks
+-------------------
+
+In the range revision kind 3 frames read the buffer too, so rows are written
+under a kind 1 SUM word or a kind 3 word, the only ones whose later rows read
+them within the partition. The key macros hold the keys that the walk
+compares and S[72:64], and the sum macros S[63:0], which a kind 3 COUNT, MIN
+or MAX beat never reads. The four enables are formed from the stage 6 beat's
+decoded word, the lane enable and the walk register, so each macro port's
+clock gate is driven by registers through a few gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Macro port
+     - Clocked at the edge where (range revision)
+   * - Key, write
+     - A kind 1 SUM beat or a kind 3 beat moves from stage 6 to stage 7
+       (``load7``), without a configuration error in the kind 1 case.
+   * - Sum, write
+     - A kind 1 SUM beat or a kind 3 SUM beat moves from stage 6 to stage 7.
+   * - Key, read
+     - Either write edge above, where a kind 1 beat's heads and a kind 3
+       beat's first window are read, and every edge of a walk.
+   * - Sum, read
+     - A kind 1 SUM beat moves from stage 6 to stage 7, and every edge of a
+       kind 3 SUM beat's walk, where a row that finds its head reads S[h - 1].
+
+The key macros also read at the walk's last edge, whose window no row uses,
+because the end of the walk is known only from that cycle's read data, which
+arrives too late to drive a clock gate.
 
 Skid and lane enable
 --------------------

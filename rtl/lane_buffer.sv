@@ -4,6 +4,7 @@ module lane_buffer
   parameter int PEER_W = 16
 ) (
   input  logic                              clk,
+  input  logic                              test_enable,
 
   input  logic                              write_enable,
   input  logic [BUF_ADDR_W-1:0]             write_address,
@@ -36,6 +37,7 @@ module lane_buffer
 
     wfe_ram_128x64 u_sum (
       .clk(clk),
+      .test_enable(test_enable),
       .read_enable(read_enable),
       .read_address(read_address[j]),
       .read_data(read_sum[j][VALUE_W-1:0]),
@@ -46,6 +48,7 @@ module lane_buffer
 
     wfe_ram_128x64 u_key (
       .clk(clk),
+      .test_enable(test_enable),
       .read_enable(read_enable),
       .read_address(key_read_address[j]),
       .read_data(key_read),

@@ -77,8 +77,7 @@ module wfe_lane
   logic                                 tag_clk;
   logic                                 moving_sum5;
   logic                                 moving_sum6;
-  logic                                 buffer_write;
-  logic                                 buffer_read;
+  logic                                 buffer_access;
   logic [TAG_W-1:0]                     tag_count;
 
   logic                                 stage5_clk;
@@ -313,21 +312,19 @@ module wfe_lane
     peer_bounded8 <= peer_bounded7;
   end
 
-  // The buffer enables are loaded with the value load7 takes in the next cycle, so the macro pins
-  // are driven straight from registers.
+  // The buffer enable is loaded with the value load7 takes in the next cycle, so the macro pins and
+  // their clock gates are driven straight from a register. Only moving sums read the frame buffer, so
+  // only their rows are written, and both ports of all eight macros are clocked in those cycles alone.
   assign moving_sum5 = control5.fn_sum && control5.moving && !control5.config_error;
   assign moving_sum6 = control6.fn_sum && control6.moving && !control6.config_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      buffer_write <= 1'b0;
-      buffer_read <= 1'b0;
+      buffer_access <= 1'b0;
     end else if (advance) begin
-      buffer_write <= !stall && valid5;
-      buffer_read <= !stall && valid5 && moving_sum5;
+      buffer_access <= !stall && valid5 && moving_sum5;
     end else begin
-      buffer_write <= !stall && valid6;
-      buffer_read <= !stall && valid6 && moving_sum6;
+      buffer_access <= !stall && valid6 && moving_sum6;
     end
   end
 
@@ -384,12 +381,13 @@ module wfe_lane
     .PEER_W(PEER_W)
   ) u_buffer (
     .clk(clk),
-    .write_enable(buffer_write),
+    .test_enable(scan_en),
+    .write_enable(buffer_access),
     .write_address(tag6[BUF_ADDR_W-1:0]),
     .write_sum(running6),
     .write_peer_index(peer_index6),
     .write_key(key6),
-    .read_enable(buffer_read),
+    .read_enable(buffer_access),
     .read_address(read_address6),
     .key_read_address(read_address6),
     .read_sum(read_sum)

@@ -1,5 +1,6 @@
 module wfe_ram_128x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -8,12 +9,31 @@ module wfe_ram_128x64 (
   input  logic [63:0] write_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // Each port's clock runs only in the cycles in which the port reads or writes, since the macro
+  // draws most of its power at its clock pins whatever its enables.
+  wfe_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  wfe_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(test_enable),
+    .gated_clk(write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(read_enable),
     .raddr_in(read_address),
     .rdata_out(read_data),
-    .wclk(clk),
+    .wclk(write_clk),
     .wen_in(write_enable),
     .waddr_in(write_address),
     .wdata_in(write_data),
