@@ -37,11 +37,11 @@ LANE_FLOORPLAN = LANE_CORE_SITES LANE_CORE_ROWS LANE_CORE_MARGIN LANE_EDGE_CHANN
 LANE_M5_GRID = LANE_M5_PITCH LANE_M5_OFFSET LANE_M5_WIDTH LANE_M5_SPACING
 LANE_COMMON = flow/lane/common.tcl $(LANE_SDC)
 
-.PHONY: help synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane final-lane signoff-lane-views check-lane equiv-lane views-lane picture-lane early-lane ci-flow clean-lane FORCE
+.PHONY: help synth-lane floorplan-lane pdn-lane place-lane cts-lane route-lane final-lane signoff-lane-views check-lane equiv-lane views-lane picture-lane macro-clocks-lane early-lane ci-flow clean-lane FORCE
 
 help:
 	@echo "lane: synth-lane floorplan-lane place-lane cts-lane route-lane final-lane views-lane signoff-lane-views"
-	@echo "      check-lane equiv-lane picture-lane early-lane ci-flow clean-lane"
+	@echo "      check-lane equiv-lane picture-lane macro-clocks-lane early-lane ci-flow clean-lane"
 
 # synthesis
 $(LANE_BUILD)/synth.stamp: FORCE
@@ -84,7 +84,7 @@ $(LANE_BUILD)/place.odb: $(LANE_BUILD)/place.stamp
 place-lane: $(LANE_BUILD)/place.odb
 
 # clock tree, setup and hold repair at both corners
-LANE_CLOCK = LANE_CLOCK_BUFFERS LANE_CLOCK_ROOT LANE_CLOCK_LAYER LANE_MAX_SKEW LANE_MACRO_CLOCK_LEAD LANE_SETUP_MARGIN LANE_HOLD_MARGIN
+LANE_CLOCK = LANE_CLOCK_BUFFERS LANE_MACRO_CLOCK_GATE LANE_CLOCK_ROOT LANE_CLOCK_LAYER LANE_MAX_SKEW LANE_MACRO_CLOCK_LEAD LANE_EARLY_GATES LANE_INPUT_CLOCK_LEAD LANE_SETUP_MARGIN LANE_HOLD_MARGIN
 
 $(LANE_BUILD)/cts.stamp: $(LANE_BUILD)/place.odb FORCE
 	$(call stamp,$(LANE_BUILD)/place.odb $(LANE_COMMON) flow/lane/cts.tcl,$(LANE_KIT) $(LANE_CLOCK))
@@ -191,11 +191,17 @@ signoff-lane-views: $(LANE_BUILD)/final.gds $(LANE_BUILD)/wfe_lane_ss.lib
 # picture of the routed lane for the documents; doc/figures/lane.png is generated here
 LANE_PICTURE = doc/figures/lane.png
 
-$(LANE_PICTURE): $(LANE_BUILD)/final.def flow/lane/picture.tcl
-	$(call run,picture,LANE_PICTURE_DEF=$(LANE_BUILD)/final.def LANE_PICTURE=$@ LANE_PICTURE_WIDTH=400 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lane/picture.tcl)
+$(LANE_PICTURE): $(LANE_BUILD)/final.def flow/lane/picture.tcl flow/lane/picture.py
+	$(call run,picture,LANE_PICTURE_DB=$(LANE_BUILD)/final.odb LANE_PICTURE_BOXES=$(LANE_BUILD)/picture_boxes.txt \
+	  $(PNR) flow/lane/picture.tcl && python3 flow/lane/picture.py $(LANE_BUILD)/picture_boxes.txt $@)
 
 picture-lane: $(LANE_PICTURE)
+
+# the macros' clock pins in the final layout: insertion delay, skew to the registers that drive them, hold
+$(LANE_BUILD)/macro_clocks_%.txt: $(LANE_BUILD)/final.def flow/lane/macro_clocks.tcl
+	$(call run,macro_clocks_$*,MACRO_CLOCK_CORNER=$* MACRO_CLOCK_REPORT=$@ $(PNR) flow/lane/macro_clocks.tcl)
+
+macro-clocks-lane: $(LANE_BUILD)/macro_clocks_fast.txt $(LANE_BUILD)/macro_clocks_slow.txt
 
 # constraints and taps of the placed lane, by the sign-off command
 early-lane: $(LANE_BUILD)/place.odb

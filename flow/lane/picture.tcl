@@ -1,14 +1,52 @@
-read_lef $::env(LANE_TECH_LEF)
-foreach lef [concat $::env(LANE_CELL_LEFS) $::env(LANE_MACRO_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(LANE_PICTURE_DEF)
+# Boxes of the final lane for its picture: macros, cells by kind, pins and the supply straps on M5 and M6.
+read_db $::env(LANE_PICTURE_DB)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set out [open $::env(LANE_PICTURE_BOXES) w]
 
-# the whole die, since a session without a window has no view of its own
-set die [[[[ord::get_db] getChip] getBlock] getDieArea]
-set units [[[[ord::get_db] getChip] getBlock] getDbUnitsPerMicron]
-set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $units} }]
-# signal and clock wires hidden, so that the macros, the cells and the grid stay visible
-set hide {}
-foreach group {Signal Clock} { lappend hide -display_option [list Nets/$group false] }
-save_image -area $area -width $::env(LANE_PICTURE_WIDTH) {*}$hide $::env(LANE_PICTURE)
+proc box {out kind rect} {
+  global units
+  puts $out [format "%s %.3f %.3f %.3f %.3f" $kind [expr {double([$rect xMin]) / $units}] \
+    [expr {double([$rect yMin]) / $units}] [expr {double([$rect xMax]) / $units}] [expr {double([$rect yMax]) / $units}]]
+}
+
+box $out die [$block getDieArea]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    set kind macro
+  } elseif {[string match FILLER* $master] || [string match TAPCELL* $master]} {
+    continue
+  } elseif {[string match hold* $name]} {
+    set kind hold
+  } elseif {[string match ICG* $master] || [string match clkbuf* $name]} {
+    set kind clock
+  } elseif {[string match SDFH* $master]} {
+    set kind flop
+  } else {
+    set kind logic
+  }
+  box $out $kind [$inst getBBox]
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      box $out pin $shape
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
+      if {$layer in {M5 M6}} {
+        box $out strap_$layer $shape
+      }
+    }
+  }
+}
+close $out

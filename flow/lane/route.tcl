@@ -34,9 +34,8 @@ set_thread_count $::env(FLOW_THREADS)
 # hold margin on the extracted wires
 # Flat timing at the top can read hold inside the lane 4 to 6 ps worse than the lane alone, so the
 # ends that fall short of a wider margin get one more repair. All other ends are hidden from it, because the
-# repair also pads ends just over its margin. Paths from the ports take their budget's reference
-# pin from both corners here and from the fast corner alone at sign-off, which reads their hold
-# better here, so their ends get an allowance on top.
+# repair also pads ends just over its margin. Paths from the ports are repaired in a pass of their
+# own, whose margin carries the allowance that the settings give them.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/route.spef
 foreach corner {slow fast} {
