@@ -756,8 +756,18 @@ and the static and scan pins at the east end.
 Scan and clock gating
 =====================
 
-Flops are replaced by scan flops after the floorplan and stitched by location
-after global placement, in chains of at most 800 flops. Each lane has L chains
+Flops are replaced by scan flops after the floorplan and stitched after global
+placement, in chains of at most 800 flops. A hop between flops of two clock
+gates sees the skew of the two branches and the derates below their last
+common buffer, which costs a hold buffer on most such hops. The flops are
+therefore grouped by the net at their clock pin (one group for each clock gate
+and one for the free-running clock), and each group is walked whole, north
+along its west half and back south along its east half. In the lane the groups,
+taken west to east, are split among the chains at group ends, so that a chain
+passes from one gated branch to the next only where a group ends and both ends
+of every chain lie near the south edge. A group larger than a quarter of the
+mean chain is cut into pieces first, which gives the split room to balance the
+chains. Each lane has L chains
 and the top T, all brought to top-level ports, so the top has 8L + T scan
 inputs and outputs. L was set at RTL freeze from the range revision's flop
 estimate with 10% spare, and the scan ports stand in the RTL of both revisions,
