@@ -18,6 +18,10 @@ RANGE_LANE_VIEWS = TOP_LANE_LEF=$(LANE_RANGE_BUILD)/wfe_lane.lef TOP_LANE_LIB=$(
 RANGE_LANE_DONT_USE = $(filter-out *xp*_ASAP7*,$(LANE_DONT_USE)) A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* \
   M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HB*_ASAP7_75t_SL
 
+# goals for the delay cells of hold repair in the final layouts, half of release 1.0's counts
+RANGE_LANE_HOLD_CELLS_GOAL ?= 2552
+RANGE_TOP_HOLD_CELLS_GOAL ?= 2393
+
 range_make = $(MAKE) --no-print-directory LANE_BUILD=$(LANE_RANGE_BUILD) LANE_RTL='$$(RANGE_LANE_RTL)' \
   LANE_DONT_USE='$(RANGE_LANE_DONT_USE)' \
   TOP_BUILD=$(TOP_RANGE_BUILD) $(RANGE_LANE_VIEWS) LANE_HANDOFF=build/handoff/lane_range \

@@ -43,6 +43,8 @@ TOP_SHIFT_HOLD_MARGIN ?= 15
 TOP_ECO_SETUP_MARGIN ?= 40
 TOP_FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 TOP_FIGURE ?= doc/figures/top_congestion.png
+# goal for the delay cells of hold repair in the final layout, half of release 1.0's count
+TOP_HOLD_CELLS_GOAL ?= 2277
 TOP_LAYER_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 TOP_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef

@@ -6,7 +6,8 @@ TOP_BUILD ?= build/top
 TOP_LANE_LEF ?= $(TOP_BUILD)/wfe_lane.lef
 OWN_RTL ?= rtl
 
-.PHONY: own-checks own-checks-range own-faults check-scan check-reset-x check-flat-timing check-vt-share check-ir-share
+.PHONY: own-checks own-checks-range own-faults check-scan check-reset-x check-flat-timing check-vt-share check-ir-share \
+  check-hold-cells
 
 # $(call own_judge,REPORT,COMMAND) runs a check into its report, shows it and fails on any FAIL or a missing count
 define own_judge
@@ -114,9 +115,27 @@ check-ir-share:
 	$(call own_judge,$(OWN_BUILD)/ir/report.txt,python3 scripts/ir_share.py --lane-report $(IR_LANE_REPORT) \
 	  --top-report $(IR_TOP_REPORT))
 
+# delay cells of hold repair in each level's final layout, by class, against the level's goal
+HOLD_LANE_DB ?= $(LANE_BUILD)/final.odb
+HOLD_TOP_DB ?= $(TOP_BUILD)/final.odb
+hold_classes = HOLD_LEVEL=$(1) HOLD_DB=$(2) HOLD_SPEF=$(basename $(2)).spef HOLD_SDC=$(3) HOLD_TECH_LEF=$(LANE_TECH_LEF) \
+  HOLD_LEFS="$(LANE_CELL_LEFS) $(LANE_MACRO_LEFS) $(4)" HOLD_FAST_LIBS="$(LANE_FAST_LIBS) $(LANE_MACRO_LIBS) $(5)" \
+  HOLD_CELL_REGEXP='^hold[0-9]+$$' HOLD_TABLE=$(OWN_BUILD)/hold/$(1).tsv HOLD_SUMMARY=$(OWN_BUILD)/hold/$(1)_summary.txt \
+  $(PNR) flow/hold_classes.tcl > $(OWN_BUILD)/hold/$(1).log 2>&1 || { tail -5 $(OWN_BUILD)/hold/$(1).log; false; }
+hold_judge = python3 scripts/hold_cells.py $(1) --summary $(OWN_BUILD)/hold/$(1)_summary.txt --goal $(2)
+
+check-hold-cells: $(HOLD_LANE_DB) $(HOLD_TOP_DB)
+	@mkdir -p $(OWN_BUILD)/hold
+	@echo "hold cells: lane from $(HOLD_LANE_DB), top from $(HOLD_TOP_DB)"
+	$(call own_judge,$(OWN_BUILD)/hold/lane.txt,\
+	  $(call hold_classes,lane,$(HOLD_LANE_DB),$(LANE_SDC)) && $(call hold_judge,lane,$(LANE_HOLD_CELLS_GOAL)))
+	$(call own_judge,$(OWN_BUILD)/hold/top.txt,\
+	  $(call hold_classes,top,$(HOLD_TOP_DB),$(TOP_SDC),$(TOP_LANE_LEF),$(TOP_LANE_FAST_LIB)) \
+	  && $(call hold_judge,top,$(TOP_HOLD_CELLS_GOAL)))
+
 # Every check runs, so that one report shows every miss.
 own-checks:
-	@status=0; for check in scan reset-x flat-timing vt-share ir-share; do \
+	@status=0; for check in scan reset-x flat-timing vt-share ir-share hold-cells; do \
 	  $(MAKE) --no-print-directory check-$$check || status=1; done; exit $$status
 
 # The range revision's checks are these targets on its folders, its patched RTL and its sign-off reports.
@@ -128,7 +147,9 @@ own-checks-range:
 	  OWN_LANE_DB=$(LANE_RANGE_BUILD)/final.odb OWN_TOP_DB=$(TOP_RANGE_BUILD)/final.odb \
 	  VT_LANE_DEF=$(LANE_RANGE_BUILD)/final.def VT_TOP_DEF=$(TOP_RANGE_BUILD)/final.def \
 	  IR_LANE_REPORT=build/signoff/wfe_lane-range/report.json IR_TOP_REPORT=build/signoff/wfe_top-range/report.json \
-	  check-scan check-reset-x check-flat-timing check-vt-share check-ir-share
+	  HOLD_LANE_DB=$(LANE_RANGE_BUILD)/final.odb HOLD_TOP_DB=$(TOP_RANGE_BUILD)/final.odb \
+	  LANE_HOLD_CELLS_GOAL=$(RANGE_LANE_HOLD_CELLS_GOAL) TOP_HOLD_CELLS_GOAL=$(RANGE_TOP_HOLD_CELLS_GOAL) \
+	  check-scan check-reset-x check-flat-timing check-vt-share check-ir-share check-hold-cells
 
 # each check on its bad input
 own-faults: $(OWN_BUILD)/scan/wfe_lane.v $(OWN_BUILD)/flat/wfe_lane.v $(OWN_BUILD)/flat/wfe_top.v
@@ -145,3 +166,6 @@ own-faults: $(OWN_BUILD)/scan/wfe_lane.v $(OWN_BUILD)/flat/wfe_lane.v $(OWN_BUIL
 	$(call own_fault,vt_share_slvt,lane-slvt,$(call vt_share,lane,$(OWN_CASES)/vt_share_slvt.def))
 	$(call own_fault,ir_lane_1p2,lane-drop,python3 scripts/ir_share.py --lane-report $(OWN_CASES)/ir_lane_1p2.json \
 	  --top-report $(OWN_CASES)/ir_top_1p5.json)
+	@mkdir -p $(OWN_BUILD)/hold
+	$(call own_fault,hold_cells_over_goal,lane-hold-cells,python3 scripts/hold_cells.py lane \
+	  --summary $(OWN_CASES)/hold_cells_over_goal.txt --goal 2095)

@@ -47,3 +47,8 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# power in the workload run, since the frame-buffer macros are clocked only when used
+[[goal]]
+figure = "power_mw"
+max = 48.0

@@ -69,3 +69,8 @@ max = 110.808
 figure = "die_height_um"
 min = 137.97
 max = 137.97
+
+# power in the workload run, since the frame-buffer macros are clocked only when used
+[[goal]]
+figure = "power_mw"
+max = 50.0

@@ -52,3 +52,8 @@ from = ["scan_in"]
 to = ["u_lane*.scan_in"]
 modes = ["func"]
 reason = "scan_in is read only in shift mode; scan_en is held at 0 in the functional mode"
+
+# power in the workload run, since the frame-buffer macros are clocked only when used
+[[goal]]
+figure = "power_mw"
+max = 405.0

@@ -70,3 +70,8 @@ max = 478.872
 figure = "die_height_um"
 min = 319.14
 max = 319.14
+
+# power in the workload run, since the frame-buffer macros are clocked only when used
+[[goal]]
+figure = "power_mw"
+max = 421.0
