@@ -76,7 +76,13 @@ foreach inst $cells {
   set master [[$inst getMaster] getName]
   dict incr masters $master
   set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-  set path [find_timing_paths -through [get_pins $name/[[$output getMTerm] getName]] -path_delay min]
+  # one path for each path group: the worst of them
+  set path {}
+  foreach candidate [find_timing_paths -through [get_pins $name/[[$output getMTerm] getName]] -path_delay min] {
+    if {![llength $path] || [get_property $candidate slack] < [get_property $path slack]} {
+      set path $candidate
+    }
+  }
   if {[llength $path] == 0} {
     set class unconstrained
     set start -
