@@ -843,6 +843,12 @@ they are. The range lane's spare is 573 flops, or 6%, which falls short of the
 planned 10%. The skid cannot be left out, because without it the walk would
 stop on the stall that it raises (section Skid and lane enable).
 
+These were the figures at RTL freeze. The range revision's result side was cut
+back later (section Skid and lane enable), and the frame-buffer enables share
+one register in the base revision, so release 1.1 has 7,432 flops in the base
+lane and 7,320 in the range lane. The chains split at clock-group ends and run
+from 564 to 699 flops in the base lane and from 532 to 668 in the range lane.
+
 Clock gates come only from the wrapper ``wfe_clock_gate``, an integrated clock
 gate whose test enable is ``scan_en``. There is one gate for each pipeline
 stage or register bank, enabled by the stage's valid and advance, and one for

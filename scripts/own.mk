@@ -33,7 +33,8 @@ endef
 OWN_LANE_DB ?= $(firstword $(wildcard $(addprefix $(LANE_BUILD)/,final.odb route.odb cts.odb)) $(LANE_BUILD)/place.odb)
 OWN_TOP_DB ?= $(firstword $(wildcard $(addprefix $(TOP_BUILD)/,final.odb eco.odb routed.odb repaired.odb cts.odb)) \
   $(TOP_BUILD)/placed.odb)
-SCAN_MODELS = tb/cells/ICGx2_ASAP7_75t_L.sv macros/fakeregfile_128x64.sv
+# the frame-buffer macros' clock gates are sized up to ICGx5 in the layout
+SCAN_MODELS = tb/cells/ICGx2_ASAP7_75t_L.sv scripts/cells/ICGx5_ASAP7_75t_L.sv macros/fakeregfile_128x64.sv
 scan_shift = python3 scripts/scan_shift.py $(1) --liberty $(LANE_SLOW_LIBS) --models $(SCAN_MODELS) \
   --package $(OWN_RTL)/wfe_pkg.sv
 
