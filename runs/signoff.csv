@@ -2,34 +2,34 @@ name,figure,value
 wfe_lane-base,bench_beats_per_cycle,1
 wfe_lane-base,bench_cycles,2368
 wfe_lane-base,bench_latency_cycles,11
-wfe_lane-base,cell_area_um2,5438.22
+wfe_lane-base,cell_area_um2,5129.38
 wfe_lane-base,core_area_um2,15020.7
 wfe_lane-base,die_area_um2,15288.2
 wfe_lane-base,excepted_endpoints,0
 wfe_lane-base,exceptions,2
-wfe_lane-base,hold_slack_ns,0.010851
+wfe_lane-base,hold_slack_ns,0.010857
 wfe_lane-base,period_ns,1
-wfe_lane-base,power_mw,66.1176
-wfe_lane-base,setup_slack_ns,0.104708
-wfe_lane-base,synth_cells,26055
-wfe_lane-base,timed_endpoints,31582
-wfe_lane-base,wire_length_um,258149
+wfe_lane-base,power_mw,26.3893
+wfe_lane-base,setup_slack_ns,0.096111
+wfe_lane-base,synth_cells,26013
+wfe_lane-base,timed_endpoints,31610
+wfe_lane-base,wire_length_um,241075
 wfe_lane-range,bench_beats_per_cycle,1
 wfe_lane-range,bench_cycles,2368
 wfe_lane-range,bench_latency_cycles,11
 wfe_lane-range,bench_range_beats_per_cycle,0.339169
-wfe_lane-range,cell_area_um2,5824.35
+wfe_lane-range,cell_area_um2,5756.94
 wfe_lane-range,core_area_um2,15020.7
 wfe_lane-range,die_area_um2,15288.2
 wfe_lane-range,excepted_endpoints,0
 wfe_lane-range,exceptions,2
-wfe_lane-range,hold_slack_ns,0.009633
+wfe_lane-range,hold_slack_ns,0.009747
 wfe_lane-range,period_ns,1
-wfe_lane-range,power_mw,67.166
-wfe_lane-range,setup_slack_ns,0.050159
-wfe_lane-range,synth_cells,31161
-wfe_lane-range,timed_endpoints,31150
-wfe_lane-range,wire_length_um,305070
+wfe_lane-range,power_mw,27.5368
+wfe_lane-range,setup_slack_ns,0.072902
+wfe_lane-range,synth_cells,31233
+wfe_lane-range,timed_endpoints,31186
+wfe_lane-range,wire_length_um,303446
 wfe_top-base,bench_beats_per_cycle,1
 wfe_top-base,bench_cycles,2368
 wfe_top-base,bench_latency_cycles,11
