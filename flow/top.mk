@@ -40,6 +40,10 @@ TOP_LAYOUT_STEPS ?= tools/top_layout.tcl
 # every narrow end otherwise (about 7,500 cells at each step): sign-off does not count coupling.
 TOP_ROUTE_HOLD_MARGIN ?= 10
 TOP_SHIFT_HOLD_MARGIN ?= 15
+# Hold cells are taken out of the routed top while each end keeps this much over its margin, with this much
+# for the wire that joins a removed cell's nets.
+TOP_RECOVER_ALLOWANCE ?= 2
+TOP_RECOVER_WIRE ?= 1
 TOP_ECO_SETUP_MARGIN ?= 40
 TOP_FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 TOP_FIGURE ?= doc/figures/top_congestion.png
@@ -53,7 +57,7 @@ TOP_CELL_GDS ?= $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)
 export TOP_BUILD TOP_SDC TOP_NETLIST TOP_SLOW_LIBS TOP_DONT_USE TOP_LANE_LEF TOP_LANE_LIB TOP_PLACE_DENSITY TOP_SCAN_CHAINS
 export TOP_FAST_LIBS TOP_LANE_FAST_LIB TOP_CLOCK_BUFFERS TOP_CLOCK_ROOT TOP_CLOCK_SKEW TOP_CLOCK_LANE_BUFFERS TOP_CLOCK_LANE_LATENESS
 export TOP_SETUP_MARGIN TOP_HOLD_MARGIN
-export TOP_ROUTE_THREADS TOP_LAYOUT_STEPS TOP_ECO_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_SHIFT_HOLD_MARGIN TOP_FILL_CELLS TOP_BUMP_TABLE TOP_FIGURE
+export TOP_ROUTE_THREADS TOP_LAYOUT_STEPS TOP_ECO_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_SHIFT_HOLD_MARGIN TOP_RECOVER_ALLOWANCE TOP_RECOVER_WIRE TOP_FILL_CELLS TOP_BUMP_TABLE TOP_FIGURE
 TOP_SETTINGS = TOP_SLOW_LIBS TOP_DONT_USE TOP_LANE_LIB PLATFORM_DIR
 TOP_COMMON = flow/top/views.tcl $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 TOP_BACK_SETTINGS = $(TOP_SETTINGS) TOP_FAST_LIBS TOP_LANE_FAST_LIB
@@ -68,7 +72,7 @@ define top_run
 endef
 
 .PHONY: handoff handoff-top picture-top synth-top lane-abstract-top floorplan-top pdn-top place-top bumps-top cts-top repair-top groute-top \
-  congestion-top droute-top eco-top final-top gds-top layout-signoff-top clean-top
+  congestion-top droute-top recover-top eco-top final-top gds-top layout-signoff-top clean-top
 
 # synthesis, the lanes as black boxes
 $(TOP_BUILD)/synth.stamp: $(TOP_LANE_LIB) FORCE
@@ -185,9 +189,20 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/droute.stamp
 
 droute-top: $(TOP_BUILD)/routed.odb
 
+# hold cells that the extracted routes can spare, taken out and their nets routed again
+$(TOP_BUILD)/recover.stamp: $(TOP_BUILD)/routed.odb FORCE
+	$(call stamp,$(TOP_BUILD)/routed.odb $(TOP_BACK) flow/top/recover.tcl flow/hold_recover.tcl,\
+	  $(TOP_BACK_SETTINGS) TOP_ROUTE_THREADS TOP_ROUTE_HOLD_MARGIN TOP_SHIFT_HOLD_MARGIN TOP_RECOVER_ALLOWANCE TOP_RECOVER_WIRE)
+
+$(TOP_BUILD)/recovered.odb: $(TOP_BUILD)/recover.stamp
+	$(call top_run,recover_top,$(PNR) flow/top/recover.tcl)
+	@grep -h '^recover:' $(TOP_BUILD)/recover_top.log
+
+recover-top: $(TOP_BUILD)/recovered.odb
+
 # repair on extracted wires, routed again
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb FORCE
-	$(call stamp,$(TOP_BUILD)/routed.odb $(TOP_BACK) flow/top/eco.tcl,\
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/recovered.odb FORCE
+	$(call stamp,$(TOP_BUILD)/recovered.odb $(TOP_BACK) flow/top/eco.tcl,\
 	  $(TOP_BACK_SETTINGS) TOP_ROUTE_THREADS TOP_ECO_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
