@@ -186,7 +186,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set report [open $::env(SCAN_REPORT) w]
 puts $report "flops $flop_count"
 puts $report "chains $chain_count"
-puts $report "clock_groups [dict size $groups]"
+puts $report "# [dict size $groups] clock groups"
 set chain 0
 foreach length $lengths {
   puts $report "chain $chain $length"
