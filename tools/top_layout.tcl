@@ -1,8 +1,10 @@
 # laypnr's own commands and options in the top's layout stages: another tool needs only its own copy of these procs
 
-# clock tree whose skew, routing reserve included, stays within the bound (laypnr's -max_skew)
-proc build_clock_tree {buffers root skew} {
-  clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $skew
+# clock tree whose skew, routing reserve included, stays within the bound (laypnr's -max_skew), with leaf clusters
+# of up to size registers over at most diameter microns
+proc build_clock_tree {buffers root skew size diameter} {
+  clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $skew -sink_clustering_size $size \
+    -sink_clustering_max_diameter $diameter
 }
 
 # setup repair on global routes that changes the cells of failing paths alone (-few_cells)
