@@ -16,8 +16,8 @@ proc hold_min_arrival {pin corner} {
   return [tcl::mathfunc::min {*}$values]
 }
 
-# names of the hold cells that can go; margin_proc gives each end's margin in ps, wire the allowance for
-# the wire that joins a removed cell's nets
+# names of the hold cells that can go; margin_proc gives a path's margin in ps from its start and end pins, wire
+# the allowance for the wire that joins a removed cell's nets
 proc hold_recovery_candidates {pattern margin_proc wire corner} {
   set block [ord::get_db_block]
   set budget [dict create]
@@ -26,7 +26,7 @@ proc hold_recovery_candidates {pattern margin_proc wire corner} {
     if {![string match $pattern $name]} continue
     set spare ""
     foreach path [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $corner] {
-      set left [expr {[get_property $path slack] - [$margin_proc [get_full_name [get_property $path endpoint]]]}]
+      set left [expr {[get_property $path slack] - [$margin_proc [get_property $path startpoint] [get_property $path endpoint]]}]
       if {$spare eq "" || $left < $spare} {
         set spare $left
       }

@@ -25,7 +25,7 @@ RANGE_TOP_HOLD_CELLS_GOAL ?= 2393
 range_make = $(MAKE) --no-print-directory LANE_BUILD=$(LANE_RANGE_BUILD) LANE_RTL='$$(RANGE_LANE_RTL)' \
   LANE_DONT_USE='$(RANGE_LANE_DONT_USE)' \
   TOP_BUILD=$(TOP_RANGE_BUILD) $(RANGE_LANE_VIEWS) LANE_HANDOFF=build/handoff/lane_range \
-  TOP_HANDOFF=build/handoff/top_range $(RANGE_STARTS)
+  TOP_HANDOFF=build/handoff/top_range TOP_FINAL_FROM=eco $(RANGE_STARTS)
 
 .PHONY: rtl-range synth-lane-range import-lane-range place-lane-range cts-lane-range route-lane-range \
   final-lane-range views-lane-range check-lane-range equiv-lane-range early-lane-range signoff-lane-range \
@@ -105,7 +105,7 @@ signoff-lane-range: $(LANE_RANGE_BUILD)/pdn.odb
 # repair places its cells, and the fill is placed again by the base top's final stage.
 $(TOP_RANGE_BUILD)/eco.stamp: $(RANGE_BASE_TOP)/final.odb views-lane-range FORCE
 	$(call stamp,$(RANGE_BASE_TOP)/final.odb $(RANGE_BASE_LANE)/wfe_lane.lef $(LANE_RANGE_BUILD)/wfe_lane.lef \
-	  $(LANE_RANGE_BUILD)/wfe_lane_ss.lib $(LANE_RANGE_BUILD)/wfe_lane_ff.lib flow/range/top_eco.tcl flow/top/views.tcl \
+	  $(LANE_RANGE_BUILD)/wfe_lane_ss.lib $(LANE_RANGE_BUILD)/wfe_lane_ff.lib flow/range/top_eco.tcl flow/top/lane_hold.tcl flow/top/views.tcl \
 	  flow/top/reports.tcl $(TOP_SDC) $(TOP_LAYOUT_STEPS),TOP_SLOW_LIBS TOP_FAST_LIBS TOP_DONT_USE PLATFORM_DIR \
 	  TOP_ROUTE_THREADS TOP_ECO_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN)
 

@@ -28,6 +28,8 @@ TOP_BUMP_TABLE ?= flow/top/bump_sources.toml
 TOP_CLOCK_BUFFERS ?= BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 TOP_CLOCK_ROOT ?= BUFx16f_ASAP7_75t_L
 TOP_CLOCK_SKEW ?= 20
+TOP_CLOCK_CLUSTER_SIZE ?= 64
+TOP_CLOCK_CLUSTER_DIAMETER ?= 60
 # Each lane's clock buffer takes one of these sizes, the one that brings the lane's registers nearest this many
 # ps behind the strip's mean arrival at both corners.
 TOP_CLOCK_LANE_BUFFERS ?= BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -44,6 +46,8 @@ TOP_SHIFT_HOLD_MARGIN ?= 15
 # for the wire that joins a removed cell's nets.
 TOP_RECOVER_ALLOWANCE ?= 2
 TOP_RECOVER_WIRE ?= 1
+# the database that the final stage fills: the recovered one, or the repaired one where the placement is frozen
+TOP_FINAL_FROM ?= recovered
 TOP_ECO_SETUP_MARGIN ?= 40
 TOP_FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 TOP_FIGURE ?= doc/figures/top_congestion.png
@@ -55,9 +59,10 @@ TOP_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 TOP_CELL_GDS ?= $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 export TOP_BUILD TOP_SDC TOP_NETLIST TOP_SLOW_LIBS TOP_DONT_USE TOP_LANE_LEF TOP_LANE_LIB TOP_PLACE_DENSITY TOP_SCAN_CHAINS
-export TOP_FAST_LIBS TOP_LANE_FAST_LIB TOP_CLOCK_BUFFERS TOP_CLOCK_ROOT TOP_CLOCK_SKEW TOP_CLOCK_LANE_BUFFERS TOP_CLOCK_LANE_LATENESS
+export TOP_FAST_LIBS TOP_LANE_FAST_LIB TOP_CLOCK_BUFFERS TOP_CLOCK_ROOT TOP_CLOCK_SKEW TOP_CLOCK_CLUSTER_SIZE TOP_CLOCK_CLUSTER_DIAMETER
+export TOP_CLOCK_LANE_BUFFERS TOP_CLOCK_LANE_LATENESS
 export TOP_SETUP_MARGIN TOP_HOLD_MARGIN
-export TOP_ROUTE_THREADS TOP_LAYOUT_STEPS TOP_ECO_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_SHIFT_HOLD_MARGIN TOP_RECOVER_ALLOWANCE TOP_RECOVER_WIRE TOP_FILL_CELLS TOP_BUMP_TABLE TOP_FIGURE
+export TOP_ROUTE_THREADS TOP_LAYOUT_STEPS TOP_ECO_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_SHIFT_HOLD_MARGIN TOP_RECOVER_ALLOWANCE TOP_RECOVER_WIRE TOP_FINAL_FROM TOP_FILL_CELLS TOP_BUMP_TABLE TOP_FIGURE
 TOP_SETTINGS = TOP_SLOW_LIBS TOP_DONT_USE TOP_LANE_LIB PLATFORM_DIR
 TOP_COMMON = flow/top/views.tcl $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 TOP_BACK_SETTINGS = $(TOP_SETTINGS) TOP_FAST_LIBS TOP_LANE_FAST_LIB
@@ -135,7 +140,8 @@ place-top: $(TOP_BUILD)/placed.odb
 # clock tree, with the port budgets taken again from its mean arrival
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/placed.odb FORCE
 	$(call stamp,$(TOP_BUILD)/placed.odb $(TOP_BACK) flow/top/cts.tcl,\
-	  $(TOP_BACK_SETTINGS) TOP_CLOCK_BUFFERS TOP_CLOCK_ROOT TOP_CLOCK_SKEW TOP_CLOCK_LANE_BUFFERS TOP_CLOCK_LANE_LATENESS)
+	  $(TOP_BACK_SETTINGS) TOP_CLOCK_BUFFERS TOP_CLOCK_ROOT TOP_CLOCK_SKEW TOP_CLOCK_CLUSTER_SIZE TOP_CLOCK_CLUSTER_DIAMETER \
+	  TOP_CLOCK_LANE_BUFFERS TOP_CLOCK_LANE_LATENESS)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_run,cts_top,$(PNR) flow/top/cts.tcl)
@@ -189,20 +195,9 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/droute.stamp
 
 droute-top: $(TOP_BUILD)/routed.odb
 
-# hold cells that the extracted routes can spare, taken out and their nets routed again
-$(TOP_BUILD)/recover.stamp: $(TOP_BUILD)/routed.odb FORCE
-	$(call stamp,$(TOP_BUILD)/routed.odb $(TOP_BACK) flow/top/recover.tcl flow/hold_recover.tcl,\
-	  $(TOP_BACK_SETTINGS) TOP_ROUTE_THREADS TOP_ROUTE_HOLD_MARGIN TOP_SHIFT_HOLD_MARGIN TOP_RECOVER_ALLOWANCE TOP_RECOVER_WIRE)
-
-$(TOP_BUILD)/recovered.odb: $(TOP_BUILD)/recover.stamp
-	$(call top_run,recover_top,$(PNR) flow/top/recover.tcl)
-	@grep -h '^recover:' $(TOP_BUILD)/recover_top.log
-
-recover-top: $(TOP_BUILD)/recovered.odb
-
 # repair on extracted wires, routed again
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/recovered.odb FORCE
-	$(call stamp,$(TOP_BUILD)/recovered.odb $(TOP_BACK) flow/top/eco.tcl,\
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb FORCE
+	$(call stamp,$(TOP_BUILD)/routed.odb $(TOP_BACK) flow/top/eco.tcl flow/top/lane_hold.tcl,\
 	  $(TOP_BACK_SETTINGS) TOP_ROUTE_THREADS TOP_ECO_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
@@ -211,9 +206,21 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 
 eco-top: $(TOP_BUILD)/eco.odb
 
+# hold cells that the repaired routes can spare, taken out, their nets routed again and the repair run again
+$(TOP_BUILD)/recover.stamp: $(TOP_BUILD)/eco.odb FORCE
+	$(call stamp,$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef $(TOP_BACK) flow/top/recover.tcl flow/top/lane_hold.tcl \
+	  flow/hold_recover.tcl,$(TOP_BACK_SETTINGS) TOP_ROUTE_THREADS TOP_ECO_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN \
+	  TOP_SHIFT_HOLD_MARGIN TOP_RECOVER_ALLOWANCE TOP_RECOVER_WIRE)
+
+$(TOP_BUILD)/recovered.odb: $(TOP_BUILD)/recover.stamp
+	$(call top_run,recover_top,$(PNR) flow/top/recover.tcl)
+	@grep -h '^recover:' $(TOP_BUILD)/recover_top.log
+
+recover-top: $(TOP_BUILD)/recovered.odb
+
 # fill, final database and DEF, then the router's checks, extracted timing and the drop at the bumps
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb $(TOP_BUMP_TABLE) FORCE
-	$(call stamp,$(TOP_BUILD)/eco.odb $(TOP_BACK) $(TOP_BUMP_TABLE) flow/top/finish.tcl,$(TOP_BACK_SETTINGS) TOP_FILL_CELLS)
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_BUMP_TABLE) FORCE
+	$(call stamp,$(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_BACK) $(TOP_BUMP_TABLE) flow/top/finish.tcl,$(TOP_BACK_SETTINGS) TOP_FILL_CELLS)
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.stamp
 	$(call top_run,final_top,$(PNR) flow/top/finish.tcl)

@@ -7,8 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# as in the base top's repair: sign-off reads the lanes' clock branches up to 33 ps slower
-set_clock_uncertainty -hold 33 [get_pins -of_objects [get_cells u_lane*] -filter "name == clk"]
+source [file dirname [info script]]/../top/lane_hold.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(TOP_ROUTE_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -40,6 +40,52 @@ proc keep_lvt {names} {
     puts "cts: clock mux $name from $master to [get_property [get_cells $name] ref_name]"
   }
 }
+
+# Synthesis maps the mux to a product of three sums, the third of them (clk + scan_clk) a consensus term, so each
+# clock reaches the output by two arcs (17 and 33 ps at FF). Hold from a port earns no credit for the common clock
+# path and pays the gap between them, and so do hops whose clocks leave the mux by different arcs. The consensus
+# term is dropped: scan_mode changes only while both clocks are stopped (integration notes, Clocks and the clock
+# mux), so the mux needs no cover against a glitch.
+proc drop_consensus {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^OA222x2_ASAP7_75t_(\w+)$} $master -> vt]} {
+    puts "cts: clock mux $name is $master, kept as it is"
+    return
+  }
+  set clock_nets [lmap port {clk scan_clk} { [$block findBTerm $port] getNet }]
+  set pairs {}
+  set consensus {}
+  foreach term {A B C} {
+    set nets [lmap pin {1 2} { [$inst findITerm $term$pin] getNet }]
+    if {[lindex $nets 0] in $clock_nets && [lindex $nets 1] in $clock_nets} {
+      lappend consensus $term
+    } else {
+      lappend pairs $nets
+    }
+  }
+  if {[llength $consensus] != 1} {
+    puts "cts: clock mux $name has no consensus term, kept as it is"
+    return
+  }
+  set output [[$inst findITerm Y] getNet]
+  set location [$inst getLocation]
+  unset_dont_touch [get_cells $name]
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA22x2_ASAP7_75t_$vt] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  foreach term {A B} nets $pairs {
+    [$inst findITerm ${term}1] connect [lindex $nets 0]
+    [$inst findITerm ${term}2] connect [lindex $nets 1]
+  }
+  [$inst findITerm Y] connect $output
+  puts "cts: clock mux $name from $master to OA22x2_ASAP7_75t_$vt, consensus term $consensus dropped"
+}
+foreach name $clock_muxes {
+  drop_consensus $name
+}
 keep_lvt $clock_muxes
 
 # lanes' clock pins off the tree
@@ -57,7 +103,8 @@ foreach inst [$block getInsts] {
 
 # clock tree
 estimate_parasitics -placement
-build_clock_tree $::env(TOP_CLOCK_BUFFERS) $::env(TOP_CLOCK_ROOT) $::env(TOP_CLOCK_SKEW)
+build_clock_tree $::env(TOP_CLOCK_BUFFERS) $::env(TOP_CLOCK_ROOT) $::env(TOP_CLOCK_SKEW) $::env(TOP_CLOCK_CLUSTER_SIZE) \
+  $::env(TOP_CLOCK_CLUSTER_DIAMETER)
 keep_lvt $clock_muxes
 
 # mean arrival of the registers at each corner
@@ -108,9 +155,11 @@ set lane_root [clock_buffer $root_master lane_clkbuf_root $mux_output [expr {$mu
   [expr {$mux_y / double($dbu)}]]
 set root_net [[$lane_root findITerm Y] getNet]
 set halves {}
+set lane_buffers [list $lane_root]
 foreach side {west east} at {0.25 0.5} {
-  dict set halves $side [[[clock_buffer $root_master lane_clkbuf_$side $root_net [expr {$die_width * $at}] \
-    $strip_y] findITerm Y] getNet]
+  set buffer [clock_buffer $root_master lane_clkbuf_$side $root_net [expr {$die_width * $at}] $strip_y]
+  dict set halves $side [[$buffer findITerm Y] getNet]
+  lappend lane_buffers $buffer
 }
 
 # one lane's branch, as the list of its cells
@@ -160,8 +209,18 @@ foreach pin $lane_pins {
     }
   }
   lassign $best error master gaps
-  lane_branch $pin $master $feed $x $strip_top $row_height
+  lappend lane_buffers {*}[lane_branch $pin $master $feed $x $strip_top $row_height]
   puts "cts: $lane/clk by $master, from the mean: $gaps ps"
+}
+
+# lane branch wires
+# Sign-off's extraction takes each straight wire as one resistor with all of its coupling at the far end, where the
+# flow's extraction spreads the coupling along the wire, so sign-off reads a long run of the lanes' branch up to
+# 21 ps slower. Triple spacing cuts the coupling that this error multiplies. A wider rule is not used, since the
+# router tapers it to the default width while the estimates before routing take it at full width.
+create_ndr -name lane_clock -spacing *3
+foreach buffer $lane_buffers {
+  assign_ndr -ndr lane_clock -net [[[$buffer findITerm Y] getNet] getName]
 }
 detailed_placement
 

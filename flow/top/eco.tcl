@@ -2,15 +2,12 @@ set corners {ss ff}
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/reports.tcl
 source $::env(TOP_LAYOUT_STEPS)
-read_db $::env(TOP_BUILD)/recovered.odb
+read_db $::env(TOP_BUILD)/routed.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# Sign-off's extraction reads the long wires of the lanes' clock branches up to 33 ps slower than the flow's, so
-# the lanes' registers close later there and paths into the lanes lose that much hold. Repair holds them to 25 ps
-# more than the specification's 8 ps.
-set_clock_uncertainty -hold 33 [get_pins -of_objects [get_cells u_lane*] -filter "name == clk"]
+source [file dirname [info script]]/lane_hold.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(TOP_ROUTE_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -2,7 +2,7 @@ set corners {ss ff}
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/reports.tcl
 source $::env(TOP_LAYOUT_STEPS)
-read_db $::env(TOP_BUILD)/eco.odb
+read_db $::env(TOP_BUILD)/$::env(TOP_FINAL_FROM).odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

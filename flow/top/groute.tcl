@@ -22,21 +22,29 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 repair_hold_on_routes $::env(TOP_ROUTE_HOLD_MARGIN)
 
 # scan shift into the slices
-# Flat timing reads hold at the slices' scan inputs up to 10 ps worse than the top alone, so those ends get a
-# wider margin. Every other end under it is hidden from that repair.
+# Flat timing can read hold worse than the top alone only where a lane's netlist stands in for its timing view,
+# on paths that start at a lane's pin, so slice scan inputs fed from a lane keep the wider margin. On the top's own
+# hops both readings agree within half a ps, and these keep the route margin.
 set shift_margin $::env(TOP_SHIFT_HOLD_MARGIN)
 set hidden {}
+set from_lanes 0
 foreach path [find_timing_paths -path_delay min -slack_max $shift_margin -group_path_count 1000000 \
     -endpoint_path_count 1] {
   set end [get_property $path endpoint]
-  if {![string match {g_result*u_slice*/SI} [get_full_name $end]]} {
+  set start [get_property $path startpoint]
+  set from_lane [expr {![get_property $start is_port] && [get_property [$start instance] is_macro]}]
+  if {$from_lane && [string match {g_result*u_slice*/SI} [get_full_name $end]]} {
+    incr from_lanes
+  } else {
     lappend hidden $end
   }
 }
-puts "groute: [llength $hidden] ends under $shift_margin ps hidden from the repair of the slices' scan inputs"
-set_false_path -hold -to $hidden
-repair_hold_on_routes $shift_margin
-unset_path_exceptions -hold -to $hidden
+puts "groute: $from_lanes slice scan inputs fed from a lane under $shift_margin ps"
+if {$from_lanes} {
+  set_false_path -hold -to $hidden
+  repair_hold_on_routes $shift_margin
+  unset_path_exceptions -hold -to $hidden
+}
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 detailed_placement
 global_route -end_incremental
