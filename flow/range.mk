@@ -22,8 +22,13 @@ RANGE_LANE_DONT_USE = $(filter-out *xp*_ASAP7*,$(LANE_DONT_USE)) A*xp*_ASAP7* HA
 RANGE_LANE_HOLD_CELLS_GOAL ?= 2552
 RANGE_TOP_HOLD_CELLS_GOAL ?= 2393
 
+# The range lane's input registers take the beats through the skid's select, and a branch moved ahead of the
+# mean raised its input pins' setup by about 43 ps in its timing view, more than the frozen top's broadcast to
+# lane 3 has, for 20 hold cells fewer. Its input branch stays where the tree builder puts it.
+RANGE_LANE_EARLY_GATES =
+
 range_make = $(MAKE) --no-print-directory LANE_BUILD=$(LANE_RANGE_BUILD) LANE_RTL='$$(RANGE_LANE_RTL)' \
-  LANE_DONT_USE='$(RANGE_LANE_DONT_USE)' \
+  LANE_DONT_USE='$(RANGE_LANE_DONT_USE)' LANE_EARLY_GATES='$(RANGE_LANE_EARLY_GATES)' \
   TOP_BUILD=$(TOP_RANGE_BUILD) $(RANGE_LANE_VIEWS) LANE_HANDOFF=build/handoff/lane_range \
   TOP_HANDOFF=build/handoff/top_range TOP_FINAL_FROM=eco $(RANGE_STARTS)
 
