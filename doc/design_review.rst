@@ -218,6 +218,65 @@ yet, or has not passed, is marked open.
        sim-range-take-fault``, and the range lane's utilization goal (run
        record Range lane area)
      - passes, 54.26% (run record Range lane area)
+   * - LR-7
+     - The macros' clock pins toggle at every edge whatever the enables, 44.1
+       mW of the base lane's 66.1 mW in the workload run. The key macros are
+       clocked at every edge in the base revision, where only moving sums read
+       them (for S[72:64]).
+     - medium
+     - A clock gate for each macro port in the RAM wrapper, enabled only in
+       the cycles that read or write data that a later stage uses;
+       specification, sections Frame buffer and Range revision, Frame-buffer
+       clocks.
+     - Every testbench run of both revisions; the range runs with each term of
+       the range enables removed in turn, which fail; lane power goals (run
+       record Power and area recovery)
+     - passes, 26.4 and 27.5 mW a lane
+   * - LR-8
+     - Lane chains stitched by location cross between gated clock branches at
+       most hops: 4,057 of the base lane's 5,753 hold cells end at a scan
+       input.
+     - medium
+     - Flops grouped by the net at their clock pin, each group walked whole,
+       and the chains split at group ends.
+     - ``make check-scan`` and ``make check-hold-cells`` (run record Power and
+       area recovery)
+     - passes, 287 scan-hop cells of 1,966 in the base lane, 239 of 1,916 in the range lane
+   * - LR-9
+     - A fixed 25 ps hold margin on paths into the lanes stands in for the
+       correlation of the flow's extraction with sign-off's.
+     - medium
+     - Sign-off's extraction lumps each straight wire into one resistor with
+       its coupling at the far end. The lanes' clock branch takes triple
+       spacing, which halves the gap at the lanes' pins (33 to 17 ps), and
+       paths into the lanes are held to that 17 ps residual.
+     - Comparison of both extractions on one routed top, per layer and per
+       branch net, and the top's whole sign-off (run record Power and area
+       recovery)
+     - passes, broadcast-into-lane hold cells 565 to 18 (base top)
+   * - LR-10
+     - The strip's tree is 404 ps deep at SS and 253 ps at FF, and the
+       ingress inputs, whose port budget earns no credit for the common clock
+       path, pay for its derate with 1,588 hold cells.
+     - medium
+     - The clock mux loses the consensus term that gave each clock a second,
+       slower arc; leaf clusters of up to 64 registers within 60 um. A spine
+       of the gates' nets was tried and dropped.
+     - The top's whole sign-off, clocks check and ``make check-hold-cells``
+       (run record Power and area recovery)
+     - passes, insertion 415 to 383 ps at SS and 260 to 241 ps at FF; ingress hold cells 1,883 to 1,750, still the largest class
+   * - LR-11
+     - The base lane's surviving mutant ``toggle[109]`` (the middle-beat
+       counter's prefix term of bit 17 stuck at 1) was listed without
+       analysis.
+     - low
+     - None needed: the mutant's count steps up and down by inverse
+       permutations and is 1 only after the first beat, so it sends the same
+       beats as the RTL. No run can reach a difference, so no case was added.
+     - ``tests/analysis/middle_count_toggle.py``, which also fails on the
+       term forced at one level more
+     - equal in every group of up to 600,000 middle beats (shown by
+       simulation of the counter, not proved for larger groups)
    * - RR-1
      - A walking kind 3 beat waits for the lane enable, which waits for the
        walk to end, so every walk hangs the engine.

@@ -48,10 +48,10 @@ Port timing budgets
 
 Budgets are counted from the mean arrival of the clock at the block's
 registers, which its Liberty view carries. Minimum delays are 0 ps. At SS the
-clock reaches the top's registers 415 ps after the ``clk`` pin on average
-(253 ps at FF), with 14 ps of skew, and the registers at the ports lie within
-10 ps of that mean. The lanes' registers close 77 to 186 ps after the top's,
-on a clock branch of their own, which the block's timing views include.
+clock reaches the top's registers 383 ps after the ``clk`` pin on average
+(241 ps at FF), with 12 ps of skew, and the registers at the ports lie within
+10 ps of that mean. The lanes' registers close later than the top's, on a clock
+branch of their own, which the block's timing views include.
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +89,9 @@ Clocks and the clock mux
 at 10.0 ns, asynchronous to ``clk``. A clock mux inside the block, at its west
 edge, selects ``scan_clk`` when ``scan_mode`` is 1 and ``clk`` otherwise, and
 drives the block's one clock tree and every lane. The mux is a plain
-multiplexer, so ``scan_mode`` must change only while both clocks are stopped,
-or a short clock pulse can reach the flops. The clock that is not selected may
+multiplexer, laid out without a consensus term so that each clock passes it by
+one arc, so ``scan_mode`` must change only while both clocks are stopped, or a
+short clock pulse can reach the flops. The clock that is not selected may
 run or be held.
 
 Reset
@@ -142,7 +143,9 @@ a bump's 16 um pad. Static IR drop at SS is at most 3% of the supply in total. T
 lane 1.0% (6.3 mV) from its M6 pins. The die's grid above the bumps is outside
 this share. Each of the 64 frame-buffer macros is taken at 1.2 mW, 76.8 mW in
 all, and the logic's power comes from the sustained workload run of the
-testbench.
+testbench. In that run the block draws 229.5 mW (base revision) and 239.4 mW
+(range revision) at SS, because the macros' clocks run only in the cycles that
+read or write them.
 
 Hardened lane views
 ===================
@@ -240,8 +243,8 @@ sign-off run, with a SHA256SUMS file.
 What is not signed off
 ======================
 
-Both revisions are signed off at both levels (run record Release sign-off).
-The range revision's lane fills 54.26% of the fixed outline against the 55%
+Both revisions are signed off at both levels in release 1.1 (run record
+Release sign-off). The range revision's lane fills 53.78% of the fixed outline against the 55%
 for which it was sized. Timing figures that involve the frame-buffer macros
 rest on their typical-only view with a 10% derate and are estimates, so the
 macros' own characterisation is still to be signed off. The range revision

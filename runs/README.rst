@@ -222,6 +222,36 @@ as the layout reports it (cells, taps and macros over the core).
      - 0
      - 0
      - 51.68% and 54.26%
+   * - `power_area`_ (base lane, macro clocks and chains by branch)
+     - 37fb41c
+     - lane
+     - whole sign-off, PASS but for the record
+     - +96.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 49.63%
+   * - `power_area`_ (top tree, branch spacing, hold cleanup)
+     - 21516b7
+     - both tops
+     - flow, and the range top's slack and clocks checks
+     - +86.6 and +52.5 (flow), +63.1 (range top, sign-off)
+     - 0
+     - +10.0 and +10.1 (flow), +9.4 (range top, sign-off)
+     - 0
+     - 0
+     -
+   * - `release_signoff`_ (release 1.1, four levels)
+     - 21516b7
+     - both revisions
+     - clean whole sign-off: all four PASS
+     - +96.1, +101.4, +86.8, +63.1
+     - 0
+     - +10.9, +9.4, +9.5, +9.4
+     - 0
+     - 0
+     - 49.63% and 53.78%
 
 .. _lane_deque_depth: lane_deque_depth.rst
 .. _lane_outline: lane_outline.rst
@@ -238,3 +268,4 @@ as the layout reports it (cells, taps and macros over the core).
 .. _range_lane: range_lane.rst
 .. _release_signoff: release_signoff.rst
 .. _range_area: range_area.rst
+.. _power_area: power_area.rst

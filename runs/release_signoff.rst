@@ -1,6 +1,78 @@
 Release sign-off
 ================
 
+Release 1.1
+-----------
+
+Release 1.1 was built and signed off from a fresh clone of 21516b7 with an empty ``build/``
+folder, by ``make signoff SIGNOFF_FLAGS=--record`` followed by ``make handoff``, in 90 minutes on
+15 cores. The commits after 21516b7 change only documents and run records. The verdicts::
+
+    SIGNOFF PASS wfe_lane-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wfe_lane-range: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wfe_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS wfe_top-range: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The goals check of each level passed, the power goals among them. Every own check passed for
+both revisions: scan shift through all 106 chains, the reset check (51 items), flat timing in
+both modes, the SLVT share, the drop shares, the hold delay cells against each level's goal and
+the comparison of the range revision's rows, macros, pins and grid with the base's.
+
+=====================================  ===========  ===========  ===========  ===========
+Figure                                 Base lane    Base top     Range lane   Range top
+=====================================  ===========  ===========  ===========  ===========
+Setup at SS                            +96.1 ps     +101.4 ps    +86.8 ps     +63.1 ps
+Hold at FF                             +10.9 ps     +9.4 ps      +9.5 ps      +9.4 ps
+Flat timing, setup and hold                         +86.4,                    +50.8,
+(``make check-flat-timing``, func)                  +10.0 ps                  +10.1 ps
+Flat timing in shift mode                           +6,796.4,                 +6,783.4,
+                                                    +10.0 ps                  +10.1 ps
+Power (workload run)                   26.4 mW      229.5 mW     27.6 mW      239.4 mW
+Static drop, worst rail                0.29%        1.20%        0.31%        1.21%
+Drop of lane and top together                       1.50%                     1.52%
+SLVT share (``make check-vt-share``)   5.3%         1.2%         8.6%         1.2%
+Utilization                            49.63%                    53.78%
+Cells at synthesis                     26,013       16,800       31,233       16,800
+Flops                                  7,432        6,459        7,320        6,459
+Scan chains                            564 to 699   645 to 646   532 to 668   645 to 646
+Hold delay cells                       1,966        1,950        1,916        2,039
+Clock latency at SS and FF             208, 124 ps  383, 241 ps  234, 140 ps  383, 241 ps
+Clock skew, port skew at SS            55, 33 ps    12, 6 ps     26, 16 ps    12, 6 ps
+ROWS workload, beats/cycle, latency    1.0, 11      1.0, 11      1.0, 11      1.0, 11
+RANGE rate case                                                  0.339        0.339
+Coverage, lines and branches           100%, 100%   100%, 99.3%  100%, 100%   100%, 99.5%
+Mutants caught, all and control        90%, 95%     97%, 100%    90%, 95%     97%, 100%
+=====================================  ===========  ===========  ===========  ===========
+
+Hold delay cells are counted by ``make check-hold-cells``: every cell that hold repair added,
+whatever its later size, which is more than release 1.0's figures below counted in the lanes
+(run record Power and area recovery). The base lane's clock skew includes the macros, which
+close about 24 ps ahead of the registers on purpose, and the input registers' branch.
+
+These mutants survived, and none has a test that kills it:
+
+* Both lanes: bit 33 of the middle-beat counter stuck at 0 needs a peer group of 2^33 beats.
+* Both lanes: a macro's write enable stuck at 1 at its ``wen_in`` pin. The macro samples
+  ``wen_in`` only at ``wclk`` edges, and its clock gate passes an edge only while the same
+  enable is 1, so the pin reads 1 at every edge that reaches it.
+* Base lane: ``toggle[109]`` of the counter's prefix network stuck at 1 sends the same beats
+  as the RTL in every group of up to 600,000 middle beats (``tests/analysis/middle_count_toggle.py``,
+  review finding LR-11). Shown by simulation of the counter, not proved for larger groups.
+* Base lane (control): the inverted shift condition of parking-queue entry 1 changes only an
+  entry beyond the queue's count, since the queue never holds more than two beats (the bound
+  assertion). Reasoned, not proved.
+* Range lane: ``relative != 0`` in the walk's buffered rows is redundant (run record Range lane
+  area). Reasoned, not proved.
+* Range lane (control): the key macros written for every beat, not only for moving sums and
+  kind 3 beats. Rows written under other words are never read, since a configuration beat starts
+  a partition and reads stay within it. Reasoned, not proved.
+* Both tops: ``scan_mode`` stuck at 0 at the clock mux changes only scan mode, and the
+  testbench runs the functional mode, where ``scan_mode`` is 0. The scan shift check runs on the
+  netlist, not on mutants.
+
+Release 1.0
+-----------
+
 Release 1.0 was built and signed off from a fresh clone of d0e282b with an empty ``build/``
 folder, by ``make signoff SIGNOFF_FLAGS=--record`` followed by ``make handoff``, in 78 minutes
 on 15 cores. The run rebuilt every level of both revisions from the RTL, the range revision
@@ -28,7 +100,7 @@ exactly from a clean clone, and the base revision's figures also equal those of 
 release run below.
 
 First release run
------------------
+~~~~~~~~~~~~~~~~~
 
 A first clean run, from 912f53f, passed the base revision and left the range revision open.
 The range lane filled 61.77% of its outline against 55% (``fail utilisation_pct: 61.769 (at
@@ -38,7 +110,7 @@ built its top on the placed lane's abstract, because the top's lane views were f
 wildcard before the lane existed. The views are named by fixed paths since 02e53d1.
 
 Figures
--------
+~~~~~~~
 
 Sign-off figures, and own-check figures where a make target is named:
 
@@ -74,7 +146,7 @@ of ``runs/signoff.csv`` are this run's. The hand-off folders are ``build/handoff
 ``top``, ``lane_range`` and ``top_range`` of that clone.
 
 Mutant survivors
-----------------
+~~~~~~~~~~~~~~~~
 
 Each sign-off run draws 30 mutants from all the logic and 20 from control logic. These eleven
 survived, and none has a test that kills it:
