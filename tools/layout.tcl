@@ -1,4 +1,4 @@
-# laypnr's own commands and options in the top's layout stages: another tool needs only its own copy of these procs
+# laypnr's own commands and options in the layout stages of both levels: another tool needs only its own copy of these procs
 
 # clock tree whose skew, routing reserve included, stays within the bound (laypnr's -max_skew), with leaf clusters
 # of up to size registers over at most diameter microns
