@@ -75,7 +75,8 @@ floorplan-lane pdn-lane: $(LANE_BUILD)/pdn.odb
 
 # placement, with the scan chains stitched after the first global placement
 $(LANE_BUILD)/place.stamp: $(LANE_BUILD)/pdn.odb FORCE
-	$(call stamp,$(LANE_BUILD)/pdn.odb $(LANE_COMMON) flow/lane/place.tcl flow/scan_stitch.tcl,$(LANE_KIT) LANE_SCAN_MAX_LENGTH LANE_PLACE_DENSITY)
+	$(call stamp,$(LANE_BUILD)/pdn.odb $(LANE_COMMON) flow/lane/place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(LANE_KIT) \
+	  LANE_SCAN_MAX_LENGTH LANE_PLACE_DENSITY LANE_SPARE_MIX LANE_SPARE_PITCH LANE_SPARE_DENSE)
 
 $(LANE_BUILD)/place.odb: $(LANE_BUILD)/place.stamp
 	$(call run,place,$(PNR) flow/lane/place.tcl)
@@ -87,7 +88,7 @@ place-lane: $(LANE_BUILD)/place.odb
 LANE_CLOCK = LANE_CLOCK_BUFFERS LANE_MACRO_CLOCK_GATE LANE_CLOCK_ROOT LANE_CLOCK_LAYER LANE_MAX_SKEW LANE_MACRO_CLOCK_LEAD LANE_EARLY_GATES LANE_INPUT_CLOCK_LEAD LANE_SETUP_MARGIN LANE_HOLD_MARGIN
 
 $(LANE_BUILD)/cts.stamp: $(LANE_BUILD)/place.odb FORCE
-	$(call stamp,$(LANE_BUILD)/place.odb $(LANE_COMMON) flow/lane/cts.tcl,$(LANE_KIT) $(LANE_CLOCK))
+	$(call stamp,$(LANE_BUILD)/place.odb $(LANE_COMMON) flow/lane/cts.tcl flow/spares.tcl,$(LANE_KIT) $(LANE_CLOCK))
 
 $(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.stamp
 	$(call run,cts,$(PNR) flow/lane/cts.tcl)
@@ -100,7 +101,7 @@ LANE_ROUTE = LANE_ROUTING_LAYERS LANE_CLOCK_ROUTING_LAYERS LANE_ROUTING_ADJUSTME
   LANE_HOLD_MARGIN LANE_ROUTED_HOLD_MARGIN LANE_PORT_HOLD_ALLOWANCE
 
 $(LANE_BUILD)/route.stamp: $(LANE_BUILD)/cts.odb FORCE
-	$(call stamp,$(LANE_BUILD)/cts.odb $(LANE_COMMON) flow/lane/route.tcl,$(LANE_KIT) $(LANE_ROUTE))
+	$(call stamp,$(LANE_BUILD)/cts.odb $(LANE_COMMON) flow/lane/route.tcl $(LANE_LAYOUT_STEPS),$(LANE_KIT) $(LANE_ROUTE))
 
 $(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.stamp
 	$(call run,route,$(PNR) flow/lane/route.tcl)
@@ -141,7 +142,8 @@ check-lane: $(LANE_BUILD)/check.txt
 
 # equivalence of the placed, scan-stitched netlist with the RTL, scan_en held at 0
 $(LANE_BUILD)/equiv.stamp: $(LANE_BUILD)/place.odb FORCE
-	$(call stamp,$(LANE_BUILD)/place.odb $(LANE_RTL) $(LANE_COMMON) flow/lane/equiv_netlist.tcl tools/equiv.sh,$(LANE_KIT))
+	$(call stamp,$(LANE_BUILD)/place.odb $(LANE_BUILD)/spares.txt $(LANE_RTL) $(LANE_COMMON) flow/lane/equiv_netlist.tcl \
+	  tools/equiv.sh,$(LANE_KIT))
 
 $(LANE_BUILD)/equiv.pass: $(LANE_BUILD)/equiv.stamp
 	@rm -f $@
@@ -182,6 +184,7 @@ signoff-lane-views: $(LANE_BUILD)/final.gds $(LANE_BUILD)/wfe_lane_ss.lib
 	cp $(LANE_BUILD)/wfe_lane.lef $(LANE_HANDOFF)/wfe_lane.lef
 	cp $(LANE_BUILD)/final.v $(LANE_HANDOFF)/wfe_lane.v
 	cp $(LANE_BUILD)/final.sdc $(LANE_HANDOFF)/wfe_lane.sdc
+	cp $(LANE_BUILD)/spares.txt $(LANE_HANDOFF)/wfe_lane_spares.txt
 	for corner in ss tt ff; do \
 	  cp $(LANE_BUILD)/wfe_lane_$$corner.lib $(LANE_HANDOFF)/wfe_lane_$$corner.lib; \
 	  cp $(LANE_BUILD)/final.spef $(LANE_HANDOFF)/wfe_lane_$$corner.spef; \

@@ -878,6 +878,128 @@ macro's typical-only Liberty states itself, so it counts 6.7 mW per macro, and
 its figures for the macros are estimates on the safe side. The logic's power comes from the activity of the
 sustained workload run of the testbench.
 
+Spare cells
+===========
+
+Both levels carry groups of spare cells, so that a late change can be made in
+the metal layers alone once the base layers are committed. The layout adds
+them in the placement stage, after synthesis, so synthesis never sees them.
+Each group holds the cells below. The mix follows what the netlists use most
+(inverters, NAND, NOR and the AO and OA families, buffers and scan flops) and
+what a control change needs: two-input NAND and NOR, an AOI22 and an OAI22, a
+2:1 mux (AO22 with both select phases at hand) and an XOR, buffers of two
+drives, a hold buffer and a scan flop of the kind the logic uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 40
+
+   * - Kind
+     - Cell
+     - Count
+     - Pins
+   * - nand2
+     - NAND2x1_ASAP7_75t_L
+     - 2
+     - A, B to Y
+   * - nor2
+     - NOR2x1_ASAP7_75t_L
+     - 2
+     - A, B to Y
+   * - inv
+     - INVx1_ASAP7_75t_L
+     - 2
+     - A to Y
+   * - aoi22
+     - AOI22x1_ASAP7_75t_L
+     - 1
+     - A1, A2, B1, B2 to Y
+   * - oai22
+     - OAI22x1_ASAP7_75t_L
+     - 1
+     - A1, A2, B1, B2 to Y
+   * - ao22
+     - AO22x1_ASAP7_75t_L
+     - 1
+     - A1, A2, B1, B2 to Y (mux)
+   * - xor2
+     - XOR2x2_ASAP7_75t_L
+     - 1
+     - A, B to Y
+   * - ao32
+     - AO32x1_ASAP7_75t_L
+     - 1
+     - A1, A2, A3, B1, B2 to Y
+   * - buf2, buf4
+     - BUFx2_ASAP7_75t_L, BUFx4_ASAP7_75t_L
+     - 1 each
+     - A to Y
+   * - hold
+     - HB1xp67_ASAP7_75t_L
+     - 1
+     - A to Y
+   * - flop
+     - SDFHx1_ASAP7_75t_L
+     - 1
+     - D, SE, SI, CLK to QN
+   * - tielo, tiehi
+     - TIELOx1_ASAP7_75t_L, TIEHIx1_ASAP7_75t_L
+     - 1 each
+     - L, H
+
+A group is 6.75 um of cells on two neighbouring rows (1.82 um\ :sup:`2`). Every
+input is tied to the group's TIELO cell and every output is left open. The
+TIEHI cell gives a change its constant 1. The cells are placed on free sites
+with the status FIXED before legal placement, so the logic is legalized around
+them, and they are marked dont_touch, so no repair resizes, moves or removes
+them and the fill is placed around them. They are added after the scan chains
+are stitched and stay outside them. Instances are named
+``spare_<group>_<kind>_<n>``. The placement stage writes the list of groups and
+cells (``spares.txt`` in the build folder, and in the hand-off views). The
+equivalence check leaves the free spares out of the netlist by that list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Lane
+     - Top
+   * - Grid
+     - 20 um pitch over the core (6 by 7 points), points inside a macro
+       column moved to its edge when within 6.7 um and dropped otherwise
+     - 38 um pitch along the strip and along the horizontal channel, one line
+       each
+   * - Dense points
+     - centres of the registers of ``u_frame`` (frame-boundary loop),
+       ``u_config`` (configuration decode) and ``u_result`` (result side)
+     - centres of ``u_boundary`` (boundary flags) and of each lane's result
+       slice
+   * - Groups
+     - 39
+     - 35
+   * - Spare cells, ties aside
+     - 585 (2.2% of the 26,013 synthesized cells)
+     - 525 (3.1% of 16,814)
+   * - Largest distance from a logic cell to a group
+     - 13.6 um (base), 13.5 um (range)
+     - 23.9 um
+
+A spare flop is clocked by the tree. Its clock pin leaves the clock net while
+the tree is built, because ungated flops spread over the core would otherwise
+get a tree level of their own and shift every branch. Once the tree stands,
+each spare flop joins the leaf net of the nearest leaf buffer: in the lane on
+the free-running tree, so it is clocked at every edge; at the top, whose
+free-running net drives only clock gates, on the nearest gated branch. Each costs
+one clock pin (about 0.6 fF) and a few microns of wire on a leaf net, a shift of
+under a picosecond at that leaf, and the clock power of one flop. Its D, SE and
+SI pins are tied low and its output is open. A change that needs another
+gating moves the clock pin to another leaf in metal. A spare flop can join a
+chain by a metal change that cuts the chain between two neighbours (SI from the
+first one's QN, QN to the second one's SI, SE to ``scan_en``), which lengthens
+that chain by one. Spare flops are kept out of the chains, so that the chain
+lengths and the scan shift check stay those of the logic.
+
 Budgets
 =======
 

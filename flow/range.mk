@@ -109,7 +109,7 @@ signoff-lane-range: $(LANE_RANGE_BUILD)/pdn.odb
 # base lane's, since the top's database holds the base lane's. The base cells are locked while the
 # repair places its cells, and the fill is placed again by the base top's final stage.
 $(TOP_RANGE_BUILD)/eco.stamp: $(RANGE_BASE_TOP)/final.odb views-lane-range FORCE
-	$(call stamp,$(RANGE_BASE_TOP)/final.odb $(RANGE_BASE_LANE)/wfe_lane.lef $(LANE_RANGE_BUILD)/wfe_lane.lef \
+	$(call stamp,$(RANGE_BASE_TOP)/final.odb $(RANGE_BASE_TOP)/spares.txt $(RANGE_BASE_LANE)/wfe_lane.lef $(LANE_RANGE_BUILD)/wfe_lane.lef \
 	  $(LANE_RANGE_BUILD)/wfe_lane_ss.lib $(LANE_RANGE_BUILD)/wfe_lane_ff.lib flow/range/top_eco.tcl flow/top/lane_hold.tcl flow/top/views.tcl \
 	  flow/top/reports.tcl $(TOP_SDC) $(TOP_LAYOUT_STEPS),TOP_SLOW_LIBS TOP_FAST_LIBS TOP_DONT_USE PLATFORM_DIR \
 	  TOP_ROUTE_THREADS TOP_ECO_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN)
@@ -119,6 +119,7 @@ $(TOP_RANGE_BUILD)/eco.odb: $(TOP_RANGE_BUILD)/eco.stamp
 	  { echo "eco_top_range: the range lane's abstract differs from the base lane's"; exit 1; }
 	$(call range_run,$(TOP_RANGE_BUILD),eco_top_range,TOP_BUILD=$(TOP_RANGE_BUILD) \
 	  RANGE_BASE_DB=$(RANGE_BASE_TOP)/final.odb $(RANGE_LANE_VIEWS) $(PNR) flow/range/top_eco.tcl)
+	cp $(RANGE_BASE_TOP)/spares.txt $(TOP_RANGE_BUILD)/spares.txt
 	@head -4 $(TOP_RANGE_BUILD)/eco_summary.txt
 
 eco-top-range: $(TOP_RANGE_BUILD)/eco.odb

@@ -20,6 +20,9 @@ TOP_LANE_FAST_LIB ?= $(LANE_BUILD)/wfe_lane_ff.lib
 
 # placement and scan
 TOP_PLACE_DENSITY ?= 0.6
+# spare cells: the lane's mix, in groups about 37 um apart along the strip and the channel
+TOP_SPARE_MIX ?= $(LANE_SPARE_MIX)
+TOP_SPARE_PITCH ?= 38
 TOP_SCAN_CHAINS := $(shell sed -n 's/.*TOP_SCAN_CHAINS = \([0-9]*\);.*/\1/p' rtl/wfe_pkg.sv)
 TOP_SCAN_MAX_LENGTH ?= 800
 TOP_BUMP_TABLE ?= flow/top/bump_sources.toml
@@ -37,7 +40,7 @@ TOP_CLOCK_LANE_LATENESS ?= 60
 TOP_SETUP_MARGIN ?= 20
 TOP_HOLD_MARGIN ?= 5
 TOP_ROUTE_THREADS ?= 8
-TOP_LAYOUT_STEPS ?= tools/top_layout.tcl
+TOP_LAYOUT_STEPS ?= tools/layout.tcl
 # On routes, hold is mended only where it misses the margin, without the padding for coupling that repair gives
 # every narrow end otherwise (about 7,500 cells at each step): sign-off does not count coupling.
 TOP_ROUTE_HOLD_MARGIN ?= 10
@@ -59,6 +62,7 @@ TOP_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 TOP_CELL_GDS ?= $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 export TOP_BUILD TOP_SDC TOP_NETLIST TOP_SLOW_LIBS TOP_DONT_USE TOP_LANE_LEF TOP_LANE_LIB TOP_PLACE_DENSITY TOP_SCAN_CHAINS
+export TOP_SPARE_MIX TOP_SPARE_PITCH
 export TOP_FAST_LIBS TOP_LANE_FAST_LIB TOP_CLOCK_BUFFERS TOP_CLOCK_ROOT TOP_CLOCK_SKEW TOP_CLOCK_CLUSTER_SIZE TOP_CLOCK_CLUSTER_DIAMETER
 export TOP_CLOCK_LANE_BUFFERS TOP_CLOCK_LANE_LATENESS
 export TOP_SETUP_MARGIN TOP_HOLD_MARGIN
@@ -127,8 +131,8 @@ bumps-top: $(TOP_BUMP_TABLE)
 
 # placement: scan flops, global placement, chains, port buffers, repair and legal placement
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/pdn.odb FORCE
-	$(call stamp,$(TOP_BUILD)/pdn.odb $(TOP_COMMON) flow/top/place.tcl flow/top/stitch.tcl flow/scan_swap.tcl,\
-	  $(TOP_SETTINGS) TOP_PLACE_DENSITY TOP_SCAN_CHAINS TOP_SCAN_MAX_LENGTH)
+	$(call stamp,$(TOP_BUILD)/pdn.odb $(TOP_COMMON) flow/top/place.tcl flow/top/stitch.tcl flow/scan_swap.tcl \
+	  flow/spares.tcl,$(TOP_SETTINGS) TOP_PLACE_DENSITY TOP_SCAN_CHAINS TOP_SCAN_MAX_LENGTH TOP_SPARE_MIX TOP_SPARE_PITCH)
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp
 	$(call top_run,place_top,SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) SCAN_REPORT=$(TOP_BUILD)/scan_chains.txt \
@@ -139,7 +143,7 @@ place-top: $(TOP_BUILD)/placed.odb
 
 # clock tree, with the port budgets taken again from its mean arrival
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/placed.odb FORCE
-	$(call stamp,$(TOP_BUILD)/placed.odb $(TOP_BACK) flow/top/cts.tcl,\
+	$(call stamp,$(TOP_BUILD)/placed.odb $(TOP_BACK) flow/top/cts.tcl flow/spares.tcl,\
 	  $(TOP_BACK_SETTINGS) TOP_CLOCK_BUFFERS TOP_CLOCK_ROOT TOP_CLOCK_SKEW TOP_CLOCK_CLUSTER_SIZE TOP_CLOCK_CLUSTER_DIAMETER \
 	  TOP_CLOCK_LANE_BUFFERS TOP_CLOCK_LANE_LATENESS)
 
@@ -262,6 +266,7 @@ handoff-top: $(TOP_BUILD)/final.gds
 	cp $(TOP_BUILD)/final.v $(TOP_HANDOFF)/wfe_top.v
 	cp $(TOP_BUILD)/final.spef $(TOP_HANDOFF)/wfe_top.spef
 	cp $(TOP_SDC) $(TOP_HANDOFF)/wfe_top.sdc
+	cp $(TOP_BUILD)/spares.txt $(TOP_HANDOFF)/wfe_top_spares.txt
 	$(call top_run,handoff_ss,TOP_HANDOFF=$(TOP_HANDOFF) TOP_VIEW_CORNER=ss TOP_VIEW_LIBS="$(TOP_SLOW_LIBS)" \
 	  TOP_VIEW_LANE_LIB=$(LANE_BUILD)/wfe_lane_ss.lib $(PNR) flow/top/handoff.tcl)
 	$(call top_run,handoff_tt,TOP_HANDOFF=$(TOP_HANDOFF) TOP_VIEW_CORNER=tt TOP_VIEW_LIBS="$(subst _SS_,_TT_,$(TOP_SLOW_LIBS))" \

@@ -26,6 +26,8 @@ SOUTH_GROUPS = ["m0", "m1", "m2", "m3", "s", "m4", "m5", "m6", "m7"]
 WEST_PORTS = ["clk", "scan_clk", "rst_n", "scan_mode", "scan_en", "scan_in", "scan_out"]
 BUFFER_MASTERS = re.compile(r"^(BUF|INV|HB|CKINV)")
 SCAN_FLOP = "SDFH*"
+# spare cells stand outside the chains
+SPARE_PREFIX = "spare_"
 
 # a DEF transform maps a point of a shape to the placed frame
 ORIENTATIONS = {
@@ -534,7 +536,8 @@ def trace_chains(layout, stop_masters=()):
             kind = None
             net = net_of.get((name, "QN"))
         chains[chain] = (length, kind, end)
-    flops = [name for name, entry in components.items() if fnmatch.fnmatch(entry["master"], SCAN_FLOP)]
+    flops = [name for name, entry in components.items()
+             if fnmatch.fnmatch(entry["master"], SCAN_FLOP) and not name.startswith(SPARE_PREFIX)]
     return chains, len(flops), len(visited), problems
 
 

@@ -35,7 +35,7 @@ def read_netlist(path):
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if words[:1] == ["module"]:
-            module = {"cells": {}, "empty": set(), "flops": 0, "plain": 0, "ports": {}}
+            module = {"cells": {}, "empty": set(), "flops": 0, "plain": 0, "spare": 0, "ports": {}}
             modules[words[1].split("(")[0]] = module
             continue
         if module is None:
@@ -51,7 +51,9 @@ def read_netlist(path):
             module["cells"][cell] = module["cells"].get(cell, 0) + 1
             if instance.group(3).strip() == ");":
                 module["empty"].add(cell)
-            if SCAN_FLOP.match(cell):
+            if SCAN_FLOP.match(cell) and instance.group(2).lstrip("\\").startswith("spare_"):
+                module["spare"] += 1
+            elif SCAN_FLOP.match(cell):
                 module["flops"] += 1
             elif PLAIN_FLOP.match(cell):
                 module["plain"] += 1
@@ -186,7 +188,8 @@ def main():
             held = sum(lengths[chain] or 0 for chain in members)
             item(f"{owner}-flops", held == module["flops"],
                  f"{len(members)} chains hold {held} flops, and the netlist has {module['flops']} scan flops"
-                 + (f" ({module['plain']} flops without a scan twin stay off the chains)" if module["plain"] else ""))
+                 + (f" ({module['plain']} flops without a scan twin stay off the chains)" if module["plain"] else "")
+                 + (f" ({module['spare']} spare flops stay off the chains)" if module["spare"] else ""))
     except (Unreadable, OSError, subprocess.TimeoutExpired) as error:
         item("run", False, f"can't run: {error}")
 

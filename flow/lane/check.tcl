@@ -148,7 +148,9 @@ set scan_flops {}
 set clock_gates 0
 foreach inst [[block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  } elseif {[string match SDFH* $master]} {
     lappend scan_flops $inst
   } elseif {[string match ICG* $master]} {
     incr clock_gates

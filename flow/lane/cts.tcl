@@ -36,6 +36,8 @@ dict for {inst gates} $macro_gates {
 }
 
 # clock tree
+source $::env(FLOW_DIR)/spares.tcl
+set spare_flops [release_spare_flops]
 clock_tree_synthesis -buf_list $::env(LANE_CLOCK_BUFFERS) -root_buf $::env(LANE_CLOCK_ROOT) \
   -max_skew $::env(LANE_MAX_SKEW)
 
@@ -81,7 +83,7 @@ proc clock_arrival {pins corner} {
 
 set leaves {}
 foreach inst [[block] getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} continue
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
     if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
       dict set leaves [$iterm getInst] 1
@@ -248,6 +250,9 @@ foreach name $::env(LANE_EARLY_GATES) {
   }
   puts "cts: $name fed from [$feed getName][expr {$through ? " through a buffer" : ""}]"
 }
+
+# spare flops
+hang_spare_flops $spare_flops [[[block] findBTerm clk] getNet]
 connect_supplies
 detailed_placement
 
@@ -260,7 +265,7 @@ report_clock_latency > $build/cts_latency.txt
 
 # setup at the slow corner, then hold at both with a margin
 repair_timing -setup -setup_margin $::env(LANE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(LANE_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(LANE_HOLD_MARGIN) -setup_margin $::env(LANE_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -10,6 +10,24 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # timing-driven placement with the chains in
 global_placement -timing_driven -density $::env(LANE_PLACE_DENSITY)
+
+# spare cells
+# The grid covers the core, with the macros widened by their halo kept out. Each dense point adds a group at
+# the centre of the registers of a unit that a late change is most likely to touch.
+source $::env(FLOW_DIR)/spares.tcl
+set halo $::env(LANE_MACRO_HALO)
+set keepouts {}
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keepouts [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
+    [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
+}
+set dense [spare_dense_points $::env(LANE_SPARE_DENSE)]
+set core [[block] getCoreArea]
+insert_spares [list [list logic [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] \
+  [microns [$core yMax]]]] $dense $keepouts $::env(LANE_SPARE_PITCH) $::env(LANE_SPARE_MIX) \
+  [free_running_clock_net] $build/spares.txt
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source $::env(LANE_LAYOUT_STEPS)
 
 set ::clock_tree_built 1
 read_stage cts {slow fast}
@@ -15,7 +16,7 @@ estimate_parasitics -global_routing
 report_summary $build/global_route_summary.txt
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(LANE_HOLD_MARGIN)
+repair_hold_on_routes $::env(LANE_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $build/route_congestion_final.rpt
@@ -64,7 +65,7 @@ foreach {ports target} [list 0 $margin 1 $port_margin] {
   }
   puts "route: $short ends [expr {$ports ? "from ports" : "from registers"}] under a hold margin of $target ps"
   set_false_path -hold -to $hidden
-  repair_timing -hold -hold_margin $target
+  repair_hold_on_routes $target
   unset_path_exceptions -hold -to $hidden
 }
 detailed_placement

@@ -102,6 +102,8 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
+source $::env(FLOW_DIR)/spares.tcl
+set spare_flops [release_spare_flops]
 estimate_parasitics -placement
 build_clock_tree $::env(TOP_CLOCK_BUFFERS) $::env(TOP_CLOCK_ROOT) $::env(TOP_CLOCK_SKEW) $::env(TOP_CLOCK_CLUSTER_SIZE) \
   $::env(TOP_CLOCK_CLUSTER_DIAMETER)
@@ -222,6 +224,10 @@ create_ndr -name lane_clock -spacing *3
 foreach buffer $lane_buffers {
   assign_ndr -ndr lane_clock -net [[[$buffer findITerm Y] getNet] getName]
 }
+
+# spare flops
+# The free-running net drives the clock gates alone, so the spare flops hang on the leaves of gated branches.
+hang_spare_flops $spare_flops $mux_output 1
 detailed_placement
 
 # port budgets from the mean arrival of the tree

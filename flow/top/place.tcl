@@ -18,6 +18,27 @@ global_placement -density $::env(TOP_PLACE_DENSITY) -timing_driven -routability_
 # scan chains
 source [file dirname [info script]]/stitch.tcl
 
+# spare cells
+# One line of groups runs along the strip and one along the horizontal channel, whose rows carry repeaters and
+# taps alone. The dense points lie at the centres of the boundary flags and of each lane's result slice.
+source $::env(FLOW_DIR)/spares.tcl
+set block [ord::get_db_block]
+set lanes [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+set south [tcl::mathfunc::min {*}[lmap box $lanes { $box yMin }]]
+set north [tcl::mathfunc::max {*}[lmap box $lanes { $box yMin }]]
+set south_top [tcl::mathfunc::min {*}[lmap box $lanes { expr {[$box yMin] == $south ? [$box yMax] : [continue]} }]]
+set core [$block getCoreArea]
+set regions [list [list strip [spare_um [$core xMin]] [spare_um [$core yMin]] [spare_um [$core xMax]] [spare_um $south]] \
+  [list channel [spare_um [$core xMin]] [spare_um $south_top] [spare_um [$core xMax]] [spare_um $north]]]
+set keepouts [lmap box $lanes { list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] \
+  [spare_um [$box yMax]] }]
+set prefixes [list dense_boundary u_boundary.]
+for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
+  lappend prefixes dense_result$lane "g_result\\\[$lane\\\].u_slice."
+}
+insert_spares $regions [spare_dense_points $prefixes] $keepouts $::env(TOP_SPARE_PITCH) $::env(TOP_SPARE_MIX) \
+  [free_running_clock_net] $::env(TOP_BUILD)/spares.txt
+
 # port buffers, electrical and timing repair
 estimate_parasitics -placement
 buffer_ports
