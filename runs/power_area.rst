@@ -72,16 +72,17 @@ Lane hold delay cells
 Every cell that hold repair added (named ``hold``, whatever its later size) is counted, and
 each is traced to its worst fast-corner hold path by ``flow/hold_classes.tcl``. Counted so,
 release 1.0's base lane held 5,753 such cells: 4,191 BUFx2 and 1,562 that setup repair had
-sized up to BUFx4, of which the earlier records counted only the first.
+sized up to BUFx4, of which the earlier records counted only the first. Release 1.1's columns are
+counted on the layouts of the release run (21516b7).
 
 ==================  ===========  ===========  ===========  ===========
 Class               Base 1.0     Base 1.1     Range 1.0    Range 1.1
 ==================  ===========  ===========  ===========  ===========
-Scan hops           4,057        287          3,580        239
-Ports               1,259        759          1,026        764
-Other stages        298          591          444          696
-Macro inputs        139          329          51           197
-Total               5,753        1,966        5,101        1,896
+Scan hops           4,057        287          3,580        242
+Ports               1,259        759          1,026        782
+Other stages        298          591          444          691
+Macro inputs        139          329          51           201
+Total               5,753        1,966        5,101        1,916
 Goal                2,095                     2,552
 ==================  ===========  ===========  ===========  ===========
 
