@@ -1507,12 +1507,11 @@ into stage 4 and on to stage 5 at the next edge. The limit of 15 stages
 applies as in section Pipeline and latency. The testbench measures one beat
 per cycle and L = 11 on its ROWS workload.
 
-The frame-buffer read enables are 1 in a cycle when the lane enable is 1 or a
-beat is walking, and never follow ``stall``. All eight macros therefore read
-at every edge at which the lane enable is 1, whatever the frame kind, where
-the base revision reads them only for kind 1 SUM, so a ROWS workload draws
-more power in the range revision. A kind 1 beat reads at the edge at which it
-enters stage 7, and the macro holds its data while the beat waits. A walking
+The frame-buffer ports are clocked only at the edges that section
+Frame-buffer clocks gives, and never follow ``stall``. A ROWS workload clocks
+them for its kind 1 SUM beats alone, as in the base revision, so it draws
+about the same power in both revisions. A kind 1 beat reads at the edge at
+which it enters stage 7, and the macro holds its data while the beat waits. A walking
 beat reads at the end of every cycle of its walk, as section Head walk gives.
 The read at an edge always belongs to the beat that is in stage 7 after that
 edge, so kind 1 reads and kind 3 walks never meet. Write enables are active at
