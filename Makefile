@@ -223,4 +223,5 @@ clean-lane:
 -include scripts/check.mk
 -include scripts/ci.mk
 -include scripts/own.mk
+-include scripts/eco.mk
 include flow/range.mk

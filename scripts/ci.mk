@@ -21,6 +21,9 @@ ci-early: $(LANE_BUILD)/place.odb $(TOP_BUILD)/placed.odb
 ci: ci-function ci-function-range-lane sim sim-park-bound-fault sim-range sim-range-take-fault ci-flow ci-early check-floorplan \
   check-floorplan-faults
 
+# bad inputs of the spare, base-layer and abstract checks, on small cases
+ci: check-faults-quick
+
 # whole sign-off: the lane first, since the top's check of levels reads the lane's report
 signoff-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/wfe_lane_ss.lib
 	$(SIGNOFF) run signoff/wfe_lane.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -37,6 +40,7 @@ signoff:
 	  $(MAKE) -k -j 2 signoff-top signoff-top-range || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) own-checks-range || status=1; \
+	  $(MAKE) check-spares-range || status=1; \
 	  $(MAKE) check-floorplan-range || status=1; \
 	  exit $$status
 

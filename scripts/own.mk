@@ -136,7 +136,7 @@ check-hold-cells: $(HOLD_LANE_DB) $(HOLD_TOP_DB)
 
 # Every check runs, so that one report shows every miss.
 own-checks:
-	@status=0; for check in scan reset-x flat-timing vt-share ir-share hold-cells; do \
+	@status=0; for check in scan reset-x flat-timing vt-share ir-share hold-cells spares; do \
 	  $(MAKE) --no-print-directory check-$$check || status=1; done; exit $$status
 
 # The range revision's checks are these targets on its folders, its patched RTL and its sign-off reports.
@@ -170,3 +170,8 @@ own-faults: $(OWN_BUILD)/scan/wfe_lane.v $(OWN_BUILD)/flat/wfe_lane.v $(OWN_BUIL
 	@mkdir -p $(OWN_BUILD)/hold
 	$(call own_fault,hold_cells_over_goal,lane-hold-cells,python3 scripts/hold_cells.py lane \
 	  --summary $(OWN_CASES)/hold_cells_over_goal.txt --goal 2095)
+	@mkdir -p $(CHECKS_BUILD)/faults
+	@sed -f $(OWN_CASES)/spares_output_loaded.sed $(LANE_BUILD)/final.def > $(CHECKS_BUILD)/faults/spares_output_loaded.def
+	$(call own_fault,spares_output_loaded,lane-spare-outputs,$(call check_spares,lane,\
+	  $(CHECKS_BUILD)/faults/spares_output_loaded.def,$(LANE_BUILD)/synth.v,$(LANE_BUILD)/scan_chains.txt,\
+	  $(SPARES_LANE_REACH)) --spares $(LANE_BUILD)/spares.txt)

@@ -1,0 +1,100 @@
+# spare cells of each level, and a metal-only change against its released level
+CHECKS_BUILD ?= build/checks
+CHECKS_CASES = tests/cases/own_checks
+CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: check-spares check-spares-range check-spares-lane check-spares-top check-eco-base check-eco-abstract \
+  check-eco-faults check-faults-quick
+
+# spare groups: count, reach from the logic, ties, chains and placement against the spare list beside the DEF
+SPARES_LANE_REACH ?= 15
+SPARES_TOP_REACH ?= 25
+SPARES_LANE_BUILD ?= $(LANE_BUILD)
+SPARES_LANE_SYNTH ?= $(SPARES_LANE_BUILD)/synth.v
+SPARES_LANE_CHAINS ?= $(SPARES_LANE_BUILD)/scan_chains.txt
+SPARES_TOP_BUILD ?= $(TOP_BUILD)
+SPARES_TOP_SYNTH ?= $(SPARES_TOP_BUILD)/synth.v
+SPARES_TOP_CHAINS ?= $(SPARES_TOP_BUILD)/scan_chains.txt
+SPARES_TOP_LANE_LEF ?= $(TOP_LANE_LEF)
+SPARES_REPORTS ?= $(CHECKS_BUILD)/spares
+
+# $(call check_spares,LEVEL,DEF,NETLIST,CHAINS,REACH,BLOCK LEFS)
+check_spares = python3 scripts/check_spares.py $(1) --def $(2) --synth $(3) --chains $(4) --reach $(5) \
+  --lef $(LANE_CELL_LEFS) $(LANE_MACRO_LEFS) $(6)
+
+check-spares-lane:
+	$(call own_judge,$(SPARES_REPORTS)/lane.txt,$(call check_spares,lane,$(SPARES_LANE_BUILD)/final.def,\
+	  $(SPARES_LANE_SYNTH),$(SPARES_LANE_CHAINS),$(SPARES_LANE_REACH)))
+
+check-spares-top:
+	$(call own_judge,$(SPARES_REPORTS)/top.txt,$(call check_spares,top,$(SPARES_TOP_BUILD)/final.def,\
+	  $(SPARES_TOP_SYNTH),$(SPARES_TOP_CHAINS),$(SPARES_TOP_REACH),$(SPARES_TOP_LANE_LEF)))
+
+# both levels run, so that one report shows every miss
+check-spares:
+	@status=0; for level in lane top; do $(MAKE) --no-print-directory check-spares-$$level || status=1; done; \
+	  exit $$status
+
+# The range top is an ECO of the base top's final database, so its cells and chains are those of the base
+# top's netlist and chain report.
+check-spares-range:
+	@status=0; for level in lane top; do $(MAKE) --no-print-directory check-spares-$$level \
+	  SPARES_LANE_BUILD=$(LANE_RANGE_BUILD) SPARES_TOP_BUILD=$(TOP_RANGE_BUILD) SPARES_TOP_SYNTH=$(TOP_BUILD)/synth.v \
+	  SPARES_TOP_CHAINS=$(TOP_BUILD)/scan_chains.txt SPARES_TOP_LANE_LEF=$(LANE_RANGE_BUILD)/wfe_lane.lef \
+	  SPARES_REPORTS=$(CHECKS_BUILD)/spares_range || status=1; done; exit $$status
+
+# metal-only change: ECO_FROM is the released level's folder, ECO_TO the change's
+ECO_LAYERS ?= $(PLATFORM_DIR)/KLayout/asap7.lyp $(PLATFORM_DIR)/KLayout/asap7.lyt
+eco_base = $(CHECKS_PYTHON) scripts/eco_base_layers.py --from-def $(1) --to-def $(2) \
+  $(if $(3),--from-gds $(3) --to-gds $(4) --layers $(ECO_LAYERS))
+eco_folders = @test -n "$(ECO_FROM)" -a -n "$(ECO_TO)" || { echo "$@: give ECO_FROM and ECO_TO"; exit 1; }
+
+check-eco-base:
+	$(eco_folders)
+	$(call own_judge,$(CHECKS_BUILD)/eco/base.txt,$(call eco_base,$(ECO_FROM)/final.def,$(ECO_TO)/final.def,\
+	  $(ECO_FROM)/final.gds,$(ECO_TO)/final.gds))
+
+check-eco-abstract:
+	$(eco_folders)
+	$(call own_judge,$(CHECKS_BUILD)/eco/abstract.txt,python3 scripts/lef_compare.py $(ECO_FROM)/wfe_lane.lef \
+	  $(ECO_TO)/wfe_lane.lef)
+
+# bad changes made from the base lane's final layout
+ECO_FAULT_FROM ?= $(LANE_BUILD)
+
+check-eco-faults:
+	@mkdir -p $(CHECKS_BUILD)/faults
+	@sed -f $(CHECKS_CASES)/eco_cell_moved.sed $(ECO_FAULT_FROM)/final.def > $(CHECKS_BUILD)/faults/eco_cell_moved.def
+	$(call own_fault,eco_cell_moved,base-components,\
+	  $(call eco_base,$(ECO_FAULT_FROM)/final.def,$(CHECKS_BUILD)/faults/eco_cell_moved.def))
+	@sed -f $(CHECKS_CASES)/eco_cell_resized.sed $(ECO_FAULT_FROM)/final.def > $(CHECKS_BUILD)/faults/eco_cell_resized.def
+	$(call own_fault,eco_cell_resized,base-components,\
+	  $(call eco_base,$(ECO_FAULT_FROM)/final.def,$(CHECKS_BUILD)/faults/eco_cell_resized.def))
+	@$(CHECKS_PYTHON) $(CHECKS_CASES)/eco_extra_gate.py $(ECO_FAULT_FROM)/final.gds \
+	  $(CHECKS_BUILD)/faults/eco_extra_gate.gds
+	$(call own_fault,eco_extra_gate,base-layers,$(call eco_base,$(ECO_FAULT_FROM)/final.def,$(ECO_FAULT_FROM)/final.def,\
+	  $(ECO_FAULT_FROM)/final.gds,$(CHECKS_BUILD)/faults/eco_extra_gate.gds))
+	@sed -f $(CHECKS_CASES)/eco_pin_moved.sed $(ECO_FAULT_FROM)/wfe_lane.lef > $(CHECKS_BUILD)/faults/eco_pin_moved.lef
+	$(call own_fault,eco_pin_moved,abstract-pins,python3 scripts/lef_compare.py $(ECO_FAULT_FROM)/wfe_lane.lef \
+	  $(CHECKS_BUILD)/faults/eco_pin_moved.lef)
+
+# the same faults on the small lane cases, without a GDS, for CI
+check-faults-quick:
+	@mkdir -p $(CHECKS_BUILD)/faults/quick
+	@sed -f $(CHECKS_CASES)/spares_output_loaded.sed $(CHECKS_CASES)/spares_lane.def \
+	  > $(CHECKS_BUILD)/faults/quick/spares_lane.def
+	$(call own_fault,spares_output_loaded_small,lane-spare-outputs,\
+	  $(call check_spares,lane,$(CHECKS_BUILD)/faults/quick/spares_lane.def,$(CHECKS_CASES)/spares_lane_synth.v,\
+	  $(CHECKS_CASES)/spares_lane_chains.txt,$(SPARES_LANE_REACH)) --spares $(CHECKS_CASES)/spares_lane.txt)
+	@sed -f $(CHECKS_CASES)/eco_cell_moved.sed $(CHECKS_CASES)/spares_lane.def \
+	  > $(CHECKS_BUILD)/faults/quick/eco_cell_moved.def
+	$(call own_fault,eco_cell_moved_small,base-components,\
+	  $(call eco_base,$(CHECKS_CASES)/spares_lane.def,$(CHECKS_BUILD)/faults/quick/eco_cell_moved.def))
+	@sed -f $(CHECKS_CASES)/eco_cell_resized.sed $(CHECKS_CASES)/spares_lane.def \
+	  > $(CHECKS_BUILD)/faults/quick/eco_cell_resized.def
+	$(call own_fault,eco_cell_resized_small,base-components,\
+	  $(call eco_base,$(CHECKS_CASES)/spares_lane.def,$(CHECKS_BUILD)/faults/quick/eco_cell_resized.def))
+	@sed -f $(CHECKS_CASES)/eco_pin_moved.sed $(CHECKS_CASES)/eco_lane_abstract.lef \
+	  > $(CHECKS_BUILD)/faults/quick/eco_pin_moved.lef
+	$(call own_fault,eco_pin_moved_small,abstract-pins,python3 scripts/lef_compare.py \
+	  $(CHECKS_CASES)/eco_lane_abstract.lef $(CHECKS_BUILD)/faults/quick/eco_pin_moved.lef)
