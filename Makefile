@@ -223,5 +223,6 @@ clean-lane:
 -include scripts/check.mk
 -include scripts/ci.mk
 -include scripts/own.mk
+-include scripts/power.mk
 -include scripts/eco.mk
 include flow/range.mk

@@ -4,6 +4,7 @@ design = "designs/wfe_lane.json"
 
 [vars]
 rev = "base"
+power_run = "test=workload"
 
 [files]
 synth = "build/lane/synth.v"
@@ -47,6 +48,9 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+[power]
+workload = "$power_run"
 
 # power in the workload run, since the frame-buffer macros are clocked only when used
 [[goal]]

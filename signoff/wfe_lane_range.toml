@@ -4,11 +4,14 @@ design = "designs/wfe_lane_range.json"
 
 [vars]
 rev = "range"
+layout = "build/lane_range"
+power_run = "test=workload"
 
+# layout: the folder of the final layout, which a metal-only change gives as its own
 [files]
 synth = "build/lane_range/synth.v"
-def = "build/lane_range/final.def"
-gds = "build/lane_range/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # The range lane is laid out on the base lane's database after its power grid, so its outline and
 # pins are those of the base revision's final layout.
@@ -69,6 +72,9 @@ max = 110.808
 figure = "die_height_um"
 min = 137.97
 max = 137.97
+
+[power]
+workload = "$power_run"
 
 # power in the workload run, since the frame-buffer macros are clocked only when used
 [[goal]]

@@ -4,6 +4,9 @@ design = "designs/wfe_top.json"
 
 [vars]
 rev = "base"
+power_run = "test=workload"
+# the lane run whose power every lane copy counts with
+lane_report = "build/signoff/wfe_lane-$rev/report.json"
 
 [files]
 synth = "build/top/synth.v"
@@ -29,7 +32,7 @@ name = "wfe_lane"
 lef = "build/lane/wfe_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/wfe_lane_ss.lib", typical = "build/lane/wfe_lane_tt.lib", fast = "build/lane/wfe_lane_ff.lib" }
-report = "build/signoff/wfe_lane-$rev/report.json"
+report = "$lane_report"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -52,6 +55,9 @@ from = ["scan_in"]
 to = ["u_lane*.scan_in"]
 modes = ["func"]
 reason = "scan_in is read only in shift mode; scan_en is held at 0 in the functional mode"
+
+[power]
+workload = "$power_run"
 
 # power in the workload run, since the frame-buffer macros are clocked only when used
 [[goal]]

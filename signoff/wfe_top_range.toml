@@ -4,6 +4,9 @@ design = "designs/wfe_top_range.json"
 
 [vars]
 rev = "range"
+power_run = "test=workload"
+# the lane run whose power every lane copy counts with
+lane_report = "build/signoff/wfe_lane-$rev/report.json"
 
 [files]
 synth = "build/top/synth.v"
@@ -36,7 +39,7 @@ name = "wfe_lane"
 lef = "build/lane_range/wfe_lane.lef"
 gds = "build/lane_range/final.gds"
 lib = { slow = "build/lane_range/wfe_lane_ss.lib", typical = "build/lane_range/wfe_lane_tt.lib", fast = "build/lane_range/wfe_lane_ff.lib" }
-report = "build/signoff/wfe_lane-$rev/report.json"
+report = "$lane_report"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -70,6 +73,9 @@ max = 478.872
 figure = "die_height_um"
 min = 319.14
 max = 319.14
+
+[power]
+workload = "$power_run"
 
 # power in the workload run, since the frame-buffer macros are clocked only when used
 [[goal]]
