@@ -226,3 +226,5 @@ clean-lane:
 -include scripts/power.mk
 -include scripts/eco.mk
 include flow/range.mk
+include flow/trial.mk
+include flow/metal_eco.mk

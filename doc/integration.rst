@@ -147,6 +147,64 @@ testbench. In that run the block draws 229.5 mW (base revision) and 239.4 mW
 (range revision) at SS, because the macros' clocks run only in the cycles that
 read or write them.
 
+Power at full moving-sum load
+-----------------------------
+
+The workload run clocks the frame-buffer macros only for its kind 1 SUM rows,
+in 8.6% of the clock edges in lane 0. The die's power budget also needs the
+highest load of a ROWS query, in which every lane evaluates a moving SUM
+(function 0 with frame kind 1, specification, section Functions and frames)
+and a full beat enters in every cycle. Both ports of all 64 macros are then
+clocked in every cycle that moves a beat into stage 7.
+
+The testbench case ``sum_load`` is that load. All eight lanes take SUM over
+ROWS BETWEEN 499 PRECEDING AND CURRENT ROW, and 4,000 full row beats follow in
+consecutive cycles with every result port ready. Partitions are 1,500 to 4,000
+rows long, so 75% of the rows read their frame head from the buffer. Both
+revisions accept one beat per cycle throughout. The run lasts 4,133 cycles with
+reset and drain, and lane 0's macro clocks toggle at 96.8% of the clock edges.
+
+The power below is the sign-off power check on each level's final netlist and
+parasitics at SS, as for the workload run (``make power-sum``). Every lane runs
+the same word, so the top counts each of its eight lanes at the power of the
+lane's own run on this load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 18 24 36
+
+   * - Level
+     - Revision
+     - Workload run (mW)
+     - All lanes kind 1 SUM (mW)
+     - Source
+   * - Lane
+     - Base
+     - 26.4
+     - 66.7
+     - Release 1.1 layouts, commit 21516b7
+   * - Lane
+     - Range
+     - 27.6
+     - 68.1
+     - Release 1.1 layouts, commit 21516b7
+   * - Top
+     - Base
+     - 229.5
+     - 558.1
+     - Release 1.1 layouts, commit 21516b7
+   * - Top
+     - Range
+     - 239.4
+     - 569.9
+     - Release 1.1 layouts, commit 21516b7
+
+The macros take 52.6 mW of the base lane's 66.7 mW at this load, against
+14.3 mW in the workload run, and the top's own cells take 24.5 mW in place of
+18.4 mW. The figures exceed release 1.1's power goals (lane 48 and 50 mW, top
+405 and 421 mW), which apply to the workload run. A budget for a die that can
+run moving sums on every lane without pause takes the figures of this load.
+
 Hardened lane views
 ===================
 
@@ -239,6 +297,30 @@ FF, the routed netlist, SPEF, the SDC of the flow and the constraints of each
 mode and corner as the sign-off applied them, the setup and hold reports at
 SS and FF in both modes and the drop report of each supply net from the
 sign-off run, with a SHA256SUMS file.
+
+Spare cells and metal-only changes
+==================================
+
+Both levels of both revisions carry spare cells for a change after the base
+layers are committed (specification, section Spare cells): 39 groups in each
+lane (585 cells, no logic cell more than 15 um from a group) and 35 at the top
+along the strip and the horizontal channel (525 cells, no cell more than 25 um
+from a group). Each group holds two NAND2, two NOR2, two inverters, an AOI22,
+an OAI22, an AO22, an XOR2, an AO32, two buffers, a hold buffer and a scan flop,
+with its own tie cells. The spares are named ``spare_*``, their inputs are tied
+low and their outputs open, they sit outside the scan chains, and every hand-off
+folder lists them with their placement (``wfe_lane_spares.txt``,
+``wfe_top_spares.txt``). A lane's spare flop is clocked from the nearest leaf of
+the free-running tree, a top's from the nearest gated leaf. An equivalence or
+LVS flow of the integrator's own must take them as cells whose outputs load
+nothing.
+
+A change of the lane is made on its spares alone by ``make metal-eco``
+(specification, section Metal-only ECO). It changes no instance, so the base
+layers and the lane's abstract stay as delivered, and the top takes the changed
+lane's GDS, netlist, SPEF and timing views without a new layout of its own. The
+stage reads the lane's views and settings only, so a change of the top, whose
+spares are in place, still needs the same steps written for the top's views.
 
 What is not signed off
 ======================

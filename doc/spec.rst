@@ -994,11 +994,89 @@ free-running net drives only clock gates, on the nearest gated branch. Each cost
 one clock pin (about 0.6 fF) and a few microns of wire on a leaf net, a shift of
 under a picosecond at that leaf, and the clock power of one flop. Its D, SE and
 SI pins are tied low and its output is open. A change that needs another
-gating moves the clock pin to another leaf in metal. A spare flop can join a
+gating moves the clock pin to another leaf in metal. The lane's free-running
+leaves run about 100 ps ahead of the registers behind the clock gates, so a
+change moves a used spare flop's clock pin onto the leaf of a register beside
+it, as the trial below does. A spare flop can join a
 chain by a metal change that cuts the chain between two neighbours (SI from the
 first one's QN, QN to the second one's SI, SE to ``scan_en``), which lengthens
 that chain by one. Spare flops are kept out of the chains, so that the chain
 lengths and the scan shift check stay those of the logic.
+
+Metal-only ECO
+==============
+
+A late change of a final lane is made on the spare cells alone by the stage
+``make metal-eco``. It takes the released lane's folder (``ECO_FROM``: final
+database, parasitics and spare list), a gate-level edit (``ECO_EDIT``) and a
+folder for the result (``ECO_TO``). The edit realizes a patch of the RTL, and
+the equivalence check below proves that the two agree. No instance is added,
+removed, moved or resized, so timing after the change can be mended only by the
+edit itself, with spare buffers or hold buffers, and by the routing.
+
+The edit holds one statement a line. ``cell NAME KIND PIN=SIGNAL ...`` takes
+the free spare of that kind nearest the centre of the pins that it joins and
+connects every pin. A flop's CLK, SE and SI stay as they are unless CLK names
+the clock pin of a register, whose clock net it then joins. ``connect INSTANCE
+PIN SIGNAL`` moves one input pin of a register, or of a cell of the edit, to
+another net. A signal is ``pin:INSTANCE/PIN`` (the net on a pin of a register
+or of a port, because only these names are stable from one layout run to the
+next), ``port:NAME``, ``new:NAME`` (a net of the edit, which may be named
+before the line that drives it, as a flop's loop needs) or ``const0`` and
+``const1`` (the group's tie cells).
+
+The stage reads the final database with its parasitics, applies the edit, and
+frees every cell that no longer drives a load: its inputs go to the tie-low
+net of the nearest group, so it can serve as a spare itself. The router then
+takes the present wires as they stand and routes again only the nets whose pins
+changed, first globally and then in detail, and checks the rules. The flow
+inserts no metal fill, so there is none to renew, and the filler cells stay as
+they are. The stage writes the database, DEF, netlist, SDC and SPEF, and the
+lane's rules then stream the GDS and write the abstract and the timing views.
+Its report gives the spares used by kind, the nets changed with their wire
+and layers, and setup and hold before and after.
+
+The change is accepted only when these checks pass:
+
+* Base layers unchanged (``make check-eco-base``). Every instance has the
+  released name, master, origin, orientation and status, and an XOR of the two
+  GDS files, flat from the lane, is empty on every layer below M1: wells, fins,
+  gate, gate cut, active, N and P select, LIG, LISD, V0, SDT, the threshold
+  layers and the cell boundary (17 layers). The kit's cells keep their pins
+  on M1, and the router reaches them with V1 vias whose lower enclosure lies on
+  M1, so M1 is the first layer that a change may use.
+* Equivalence of the changed netlist with the changed RTL, the free spares
+  left out by their list (``scan_en`` held at 0, as for the lane).
+* The lane's abstract (pins and obstructions) unchanged (``make
+  check-eco-abstract``), so the top needs no new layout, and flat timing of the
+  top with the changed lane in both modes (``make check-flat-timing`` on the
+  changed lane's netlist and parasitics).
+
+The stage was proved with a trial change on the range lane (``eco/trial/``,
+``make trial``). The trial belongs to neither revision, and no release carries
+it. Its rule concerns the inexact bit of kind 3 COUNT, MIN and MAX rows. Once
+the range revision's rule (section Results and the inexact bit) sets the bit
+of a valid row, every later valid row of the same query under kind 3 COUNT,
+MIN or MAX has it set as well, up to and including the beat with ``tlast``.
+The mark also ends with a beat under another word and with reset, and a query
+that ends without ``tlast`` passes it on to a next query under kind 3 COUNT,
+MIN or MAX. Rows of one peer group share their bit. Results, and the inexact
+bits of kind 3 SUM, keep the range revision's rule.
+
+The lane applies the mark to the registered inexact bits of stage 8 as they
+enter the result side. Two registers hold its state: whether the beat in stage
+8 runs kind 3 COUNT, MIN or MAX, and whether a beat of the query that has left
+stage 8 passed the mark on. Every input of the mark is a register output, so
+the change adds no logic to the paths of stage 7. The trial takes two spare
+flops and 22 spare gates, and its results differ from the range revision's in
+inexact bits alone, from 0 to 1.
+
+The range revision awaits approval of its null and overflow rules (integration
+notes, section What is not signed off). A rule of this kind could follow that
+approval, because it lets the result writer judge a whole query by the last
+valid row of its ``tlast`` beat and marks every result from the first lost
+frame on, where a fallback to software would resume. It changes status bits
+alone, which is the kind of change that a metal-only ECO can make.
 
 Budgets
 =======
