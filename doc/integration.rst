@@ -304,10 +304,10 @@ Spare cells and metal-only changes
 Both levels of both revisions carry spare cells for a change after the base
 layers are committed (specification, section Spare cells): 39 groups in each
 lane (585 cells, no logic cell more than 15 um from a group) and 35 at the top
-along the strip and the horizontal channel (525 cells, no cell more than 25 um
+along the strip and the horizontal channel (512 cells, no cell more than 25 um
 from a group). Each group holds two NAND2, two NOR2, two inverters, an AOI22,
 an OAI22, an AO22, an XOR2, an AO32, two buffers, a hold buffer and a scan flop,
-with its own tie cells. The spares are named ``spare_*``, their inputs are tied
+with its own tie cells, less the flop in the top's channel. The spares are named ``spare_*``, their inputs are tied
 low and their outputs open, they sit outside the scan chains, and every hand-off
 folder lists them with their placement (``wfe_lane_spares.txt``,
 ``wfe_top_spares.txt``). A lane's spare flop is clocked from the nearest leaf of

@@ -980,7 +980,7 @@ equivalence check leaves the free spares out of the netlist by that list.
      - 35
    * - Spare cells, ties aside
      - 585 (2.2% of the 26,013 synthesized cells)
-     - 525 (3.1% of 16,814)
+     - 512 (3.0% of 16,814): the channel's groups hold no flop
    * - Largest distance from a logic cell to a group
      - 13.6 um (base), 13.5 um (range)
      - 23.9 um
@@ -990,7 +990,10 @@ the tree is built, because ungated flops spread over the core would otherwise
 get a tree level of their own and shift every branch. Once the tree stands,
 each spare flop joins the leaf net of the nearest leaf buffer: in the lane on
 the free-running tree, so it is clocked at every edge; at the top, whose
-free-running net drives only clock gates, on the nearest gated branch. Each costs
+free-running net drives only clock gates, on the nearest gated branch. The
+top's groups in the horizontal channel hold no flop, because every clock leaf
+of the top lies in the strip and such a flop took its clock over 150 um of wire
+(a slew of 152 ps at its pin against a limit of 60). Each costs
 one clock pin (about 0.6 fF) and a few microns of wire on a leaf net, a shift of
 under a picosecond at that leaf, and the clock power of one flop. Its D, SE and
 SI pins are tied low and its output is open. A change that needs another

@@ -231,7 +231,8 @@ proc spare_dense_points {pairs} {
   return $points
 }
 
-# Inserts the groups of every region and dense point. regions: {name x0 y0 x1 y1} boxes in microns; dense:
+# Inserts the groups of every region and dense point. regions: {name x0 y0 x1 y1 ?mix?} boxes in microns, with a
+# mix of their own where it differs; dense:
 # {name x y} points; keepouts: block boxes in microns widened by their halo.
 proc insert_spares {regions dense keepouts pitch mix clock_net list_file} {
   set rows [spare_occupied_rows]
@@ -265,7 +266,10 @@ proc insert_spares {regions dense keepouts pitch mix clock_net list_file} {
   set groups 0
   set dropped 0
   foreach region $regions {
-    lassign $region region_name x0 y0 x1 y1
+    lassign $region region_name x0 y0 x1 y1 region_mix
+    if {$region_mix eq ""} {
+      set region_mix $mix
+    }
     foreach point [spare_grid $x0 $y0 $x1 $y1 $pitch] {
       set point [spare_clear_point $point $keepouts $pitch]
       if {![llength $point]} {
@@ -273,7 +277,7 @@ proc insert_spares {regions dense keepouts pitch mix clock_net list_file} {
         continue
       }
       set name [format g%02d $groups]
-      if {[spare_group $name {*}$point $mix $clock_net rows records]} {
+      if {[spare_group $name {*}$point $region_mix $clock_net rows records]} {
         lappend records [format "group %s %s %.3f %.3f" $name $region_name {*}$point]
         incr groups
       } else {

@@ -365,20 +365,32 @@ def main():
           f"findings on {len(flops)} free spare flops: {len(stitched)}" if stitched
           else f"{len(flops)} free spare flops off the chains, {chain_note}", stitched[:SHOWN])
 
-    # complete groups
+    # complete groups: every listed cell in the layout, and as many cells as the fullest group of the region
     present = {name: 0 for name in groups}
     for name in components:
         if name.startswith("spare_"):
             group = cells[name]["group"] if name in cells else name.split("_")[1]
             present[group] = present.get(group, 0) + 1
-    most = max(present.values(), default=0)
-    short = [f"{group}: {count} of {most} cells in the layout" for group, count in sorted(present.items())
-             if count < most]
+    listed = {name: 0 for name in groups}
+    for cell in cells.values():
+        listed[cell["group"]] = listed.get(cell["group"], 0) + 1
+    fullest = {}
+    for group, count in present.items():
+        region = groups.get(group, {}).get("region", "?")
+        fullest[region] = max(fullest.get(region, 0), count)
+    short = []
+    for group, count in sorted(present.items()):
+        region = groups.get(group, {}).get("region", "?")
+        if count < listed.get(group, 0) or count == 0:
+            short.append(f"{group}: {count} of its {listed.get(group, 0)} listed cells in the layout")
+        elif count < fullest[region]:
+            short.append(f"{group}: {count} cells, where a group of {region} holds {fullest[region]}")
     unlisted = sorted((set(present) | {cell["group"] for cell in cells.values()}) - set(groups))
     short += [f"{group}: no group line" for group in unlisted]
+    sizes = ", ".join(f"{region} {count}" for region, count in sorted(fullest.items()))
     judge("spare-groups", bool(groups) and not short,
-          f"groups incomplete or unlisted: {len(short)}, the most complete holding {most} cells" if short
-          else f"{len(groups)} groups of {most} cells each", short[:SHOWN])
+          f"groups incomplete or unlisted: {len(short)}" if short
+          else f"{len(groups)} groups, complete as listed (cells a group: {sizes})", short[:SHOWN])
 
     # placement as listed
     misplaced = []

@@ -28,8 +28,16 @@ set south [tcl::mathfunc::min {*}[lmap box $lanes { $box yMin }]]
 set north [tcl::mathfunc::max {*}[lmap box $lanes { $box yMin }]]
 set south_top [tcl::mathfunc::min {*}[lmap box $lanes { expr {[$box yMin] == $south ? [$box yMax] : [continue]} }]]
 set core [$block getCoreArea]
+# The channel's groups hold no flop. Every clock leaf of the top lies in the strip, and a flop in the channel took
+# its clock over 150 um of wire, with a slew of 152 ps at its pin against a limit of 60.
+set channel_mix {}
+foreach {kind master count} $::env(TOP_SPARE_MIX) {
+  if {$kind ne "flop"} {
+    lappend channel_mix $kind $master $count
+  }
+}
 set regions [list [list strip [spare_um [$core xMin]] [spare_um [$core yMin]] [spare_um [$core xMax]] [spare_um $south]] \
-  [list channel [spare_um [$core xMin]] [spare_um $south_top] [spare_um [$core xMax]] [spare_um $north]]]
+  [list channel [spare_um [$core xMin]] [spare_um $south_top] [spare_um [$core xMax]] [spare_um $north] $channel_mix]]
 set keepouts [lmap box $lanes { list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] \
   [spare_um [$box yMax]] }]
 set prefixes [list dense_boundary u_boundary.]
