@@ -22,6 +22,10 @@ RANGE_LANE_DONT_USE = $(filter-out *xp*_ASAP7*,$(LANE_DONT_USE)) A*xp*_ASAP7* HA
 RANGE_LANE_HOLD_CELLS_GOAL ?= 2552
 RANGE_TOP_HOLD_CELLS_GOAL ?= 2393
 
+# The range top's repair may add and size only its own cells, so a margin above what they can reach only spends
+# them; it keeps the margin of 40 ps that covers sign-off's slower reading of the wires to the north lanes.
+RANGE_TOP_ECO_SETUP_MARGIN ?= 40
+
 # The range lane's input registers take the beats through the skid's select, and a branch moved ahead of the
 # mean raised its input pins' setup by about 43 ps in its timing view, more than the frozen top's broadcast to
 # lane 3 has, for 20 hold cells fewer. Its input branch stays where the tree builder puts it.
@@ -112,12 +116,13 @@ $(TOP_RANGE_BUILD)/eco.stamp: $(RANGE_BASE_TOP)/final.odb views-lane-range FORCE
 	$(call stamp,$(RANGE_BASE_TOP)/final.odb $(RANGE_BASE_TOP)/spares.txt $(RANGE_BASE_LANE)/wfe_lane.lef $(LANE_RANGE_BUILD)/wfe_lane.lef \
 	  $(LANE_RANGE_BUILD)/wfe_lane_ss.lib $(LANE_RANGE_BUILD)/wfe_lane_ff.lib flow/range/top_eco.tcl flow/top/lane_hold.tcl flow/top/views.tcl \
 	  flow/top/reports.tcl $(TOP_SDC) $(TOP_LAYOUT_STEPS),TOP_SLOW_LIBS TOP_FAST_LIBS TOP_DONT_USE PLATFORM_DIR \
-	  TOP_ROUTE_THREADS TOP_ECO_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN)
+	  TOP_ROUTE_THREADS RANGE_TOP_ECO_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN)
 
 $(TOP_RANGE_BUILD)/eco.odb: $(TOP_RANGE_BUILD)/eco.stamp
 	@cmp $(RANGE_BASE_LANE)/wfe_lane.lef $(LANE_RANGE_BUILD)/wfe_lane.lef || \
 	  { echo "eco_top_range: the range lane's abstract differs from the base lane's"; exit 1; }
 	$(call range_run,$(TOP_RANGE_BUILD),eco_top_range,TOP_BUILD=$(TOP_RANGE_BUILD) \
+	  TOP_ECO_SETUP_MARGIN=$(RANGE_TOP_ECO_SETUP_MARGIN) \
 	  RANGE_BASE_DB=$(RANGE_BASE_TOP)/final.odb $(RANGE_LANE_VIEWS) $(PNR) flow/range/top_eco.tcl)
 	cp $(RANGE_BASE_TOP)/spares.txt $(TOP_RANGE_BUILD)/spares.txt
 	@head -4 $(TOP_RANGE_BUILD)/eco_summary.txt

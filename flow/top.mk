@@ -51,7 +51,9 @@ TOP_RECOVER_ALLOWANCE ?= 2
 TOP_RECOVER_WIRE ?= 1
 # the database that the final stage fills: the recovered one, or the repaired one where the placement is frozen
 TOP_FINAL_FROM ?= recovered
-TOP_ECO_SETUP_MARGIN ?= 40
+# Sign-off reads the wires to the north lanes slower than the flow. At a margin of 40 ps the top with its spare
+# cells read +76.8 ps at SS in sign-off against +101.4 ps in release 1.1, on broadcast paths into lane 1.
+TOP_ECO_SETUP_MARGIN ?= 100
 TOP_FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 TOP_FIGURE ?= doc/figures/top_congestion.png
 # goal for the delay cells of hold repair in the final layout, half of release 1.0's count
