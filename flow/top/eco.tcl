@@ -14,8 +14,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # repair on extracted wires
 # Wires to and from the north lanes cross the south ones on M7 with no room for a buffer. Sign-off's extraction
-# reads them slower, by up to 40 ps on a path, so setup keeps that margin and slew 10% under its limit. Each
-# round is routed, extracted again, and kept only where it gained.
+# reads them slower, by up to 40 ps on a path, so setup keeps a margin over that and slew 10% under its limit.
+# Each round is routed, extracted again, and kept only where it gained.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_extracted $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ROUTE_HOLD_MARGIN) $rules 10
 check_placement -verbose
