@@ -48,7 +48,9 @@ trial-equiv: trial-eco rtl-trial
 	@tail -2 $(ECO_TO)/equiv.log
 
 # the range top with the changed lane, timed flat in both modes
+# The range top's files are taken as they are (-o), so the copies made from them are made again each time.
 trial-flat-timing: trial-eco
+	@rm -f $(TRIAL_BUILD)/own/flat/wfe_top.v $(TRIAL_BUILD)/own/flat/wfe_lane.v
 	+@$(MAKE) --no-print-directory -o $(TOP_RANGE_BUILD)/final.v -o $(TOP_RANGE_BUILD)/final.spef \
 	  -o $(TOP_RANGE_BUILD)/final.odb check-flat-timing OWN_BUILD=$(TRIAL_BUILD)/own TOP_BUILD=$(TOP_RANGE_BUILD) \
 	  TOP_LANE_LIB=$(ECO_TO)/wfe_lane_ss.lib FLAT_LANE_NETLIST=$(ECO_TO)/final.v FLAT_LANE_SPEF=$(ECO_TO)/final.spef
