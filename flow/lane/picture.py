@@ -15,8 +15,9 @@ COLOURS = {
     "hold": (235, 140, 20),
     "macro": (120, 190, 90),
     "pin": (150, 0, 120),
+    "spare": (0, 160, 160),
 }
-ORDER = ["strap_M5", "strap_M6", "logic", "flop", "hold", "clock", "macro", "pin"]
+ORDER = ["strap_M5", "strap_M6", "logic", "flop", "hold", "clock", "spare", "macro", "pin"]
 
 
 def write_png(path, image):

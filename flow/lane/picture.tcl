@@ -18,6 +18,8 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[string match FILLER* $master] || [string match TAPCELL* $master]} {
     continue
+  } elseif {[string match spare_* $name]} {
+    set kind spare
   } elseif {[string match hold* $name]} {
     set kind hold
   } elseif {[string match ICG* $master] || [string match clkbuf* $name]} {
