@@ -9,7 +9,8 @@ DR findings come from that review. A second review of the fixed plan, with the
 range revision, gave the SR findings. A review of the landed base revision gave
 the LR findings, and a review of the range revision's specification before its
 RTL, by a reviewer who read only the requirements and the specification, gave
-the RR findings. The plan and the specification carry the fixes.
+the RR findings. A review of release 1.1 before the base layers are committed gave
+the ER findings. The plan and the specification carry the fixes.
 
 Testbench runs are named by their plusargs. Every testbench run passes on the
 design as it stands, the range runs on the range revision's patched copy, in
@@ -241,7 +242,7 @@ yet, or has not passed, is marked open.
        and the chains split at group ends.
      - ``make check-scan`` and ``make check-hold-cells`` (run record Power and
        area recovery)
-     - passes, 287 scan-hop cells of 1,966 in the base lane, 239 of 1,916 in the range lane
+     - passes, 287 scan-hop cells of 1,966 in the base lane, 242 of 1,916 in the range lane
    * - LR-9
      - A fixed 25 ps hold margin on paths into the lanes stands in for the
        correlation of the flow's extraction with sign-off's.
@@ -277,6 +278,52 @@ yet, or has not passed, is marked open.
        term forced at one level more
      - equal in every group of up to 600,000 middle beats (shown by
        simulation of the counter, not proved for larger groups)
+   * - ER-1
+     - Neither level carries spare cells and the flow has no stage that
+       changes only routing on a final database, so any change after the base
+       layers are committed needs new base layers.
+     - high
+     - Groups of spare cells on a grid over both levels of both revisions
+       (specification, section Spare cells) and a scripted metal-only ECO
+       stage with its own checks (section Metal-only ECO).
+     - ``make check-spares`` and ``make check-spares-range``, which fail on a
+       loaded output, an untied input, a spare in a chain or a missing group;
+       the whole sign-off of all four levels (run record Release sign-off,
+       Release 1.2)
+     - passes, 585 spare cells a lane within 13.5 um, 512 at the top within
+       23.9 um; every level SIGNOFF PASS with them
+   * - ER-2
+     - The metal-only stage is unproven until a change has been made with it.
+     - medium
+     - A trial change of the range revision's rules (specification, section
+       Metal-only ECO), which belongs to neither revision, made on the range
+       lane's final layout with spare cells alone.
+     - Base layers unchanged (``make check-eco-base``), abstract unchanged
+       (``make check-eco-abstract``), equivalence of the changed netlist with
+       the trial's RTL (``make trial-equiv``), flat timing of the range top
+       with the changed lane (``make trial-flat-timing``) and the range lane's
+       sign-off configuration on the changed layout (run record Metal-only
+       ECO trial)
+     - passes, base layers and abstract unchanged, equivalent, flat +51.0 ps
+       setup and +10.1 ps hold; the range configuration fails only its
+       gate-level runs, equiv and rtl where the rule acts (8 runs, 22
+       registers)
+   * - ER-3
+     - Release 1.1's review found three faults in the documents: the range
+       column of the lane's hold cells gave 1,896 (a dropped variant) for the
+       release's 1,916; the specification said that the range revision reads
+       all eight macros at every enabled edge, which the macro clock gates
+       replaced; and the die's power budget rests on a workload whose share of
+       kind 1 SUM rows sets the macros' clock activity.
+     - low
+     - The classes counted on the release layout; the paragraph brought in
+       line with section Frame-buffer clocks; the power of a run in which
+       every lane runs kind 1 SUM at one beat per cycle given at both levels
+       of both revisions (integration notes, Power).
+     - ``make check-hold-cells`` on release 1.1's range lane, ``make
+       power-sum``
+     - passes, 1,916 by class; 66.7 and 558.1 mW (base), 68.1 and 569.9 mW
+       (range) on release 1.1's layouts
    * - RR-1
      - A walking kind 3 beat waits for the lane enable, which waits for the
        walk to end, so every walk hangs the engine.

@@ -143,8 +143,8 @@ a bump's 16 um pad. Static IR drop at SS is at most 3% of the supply in total. T
 lane 1.0% (6.3 mV) from its M6 pins. The die's grid above the bumps is outside
 this share. Each of the 64 frame-buffer macros is taken at 1.2 mW, 76.8 mW in
 all, and the logic's power comes from the sustained workload run of the
-testbench. In that run the block draws 229.5 mW (base revision) and 239.4 mW
-(range revision) at SS, because the macros' clocks run only in the cycles that
+testbench. In that run the block draws 228.7 mW (base revision) and 241.3 mW
+(range revision) at SS in release 1.2, because the macros' clocks run only in the cycles that
 read or write them.
 
 Power at full moving-sum load
@@ -171,33 +171,33 @@ lane's own run on this load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 18 24 36
+   :widths: 10 12 26 26 26
 
    * - Level
      - Revision
-     - Workload run (mW)
-     - All lanes kind 1 SUM (mW)
+     - Workload run, release 1.1 / 1.2 (mW)
+     - All lanes kind 1 SUM, release 1.1 / 1.2 (mW)
      - Source
    * - Lane
      - Base
-     - 26.4
-     - 66.7
-     - Release 1.1 layouts, commit 21516b7
+     - 26.4 / 26.3
+     - 66.7 / 66.6
+     - Release layouts of 21516b7 and 5845731
    * - Lane
      - Range
-     - 27.6
-     - 68.1
-     - Release 1.1 layouts, commit 21516b7
+     - 27.6 / 27.9
+     - 68.1 / 68.4
+     - Release layouts of 21516b7 and 5845731
    * - Top
      - Base
-     - 229.5
-     - 558.1
-     - Release 1.1 layouts, commit 21516b7
+     - 229.5 / 228.7
+     - 558.1 / 557.2
+     - Release layouts of 21516b7 and 5845731
    * - Top
      - Range
-     - 239.4
-     - 569.9
-     - Release 1.1 layouts, commit 21516b7
+     - 239.4 / 241.3
+     - 569.9 / 572.4
+     - Release layouts of 21516b7 and 5845731
 
 The macros take 52.6 mW of the base lane's 66.7 mW at this load, against
 14.3 mW in the workload run, and the top's own cells take 24.5 mW in place of
@@ -325,9 +325,11 @@ spares are in place, still needs the same steps written for the top's views.
 What is not signed off
 ======================
 
-Both revisions are signed off at both levels in release 1.1 (run record
-Release sign-off). The range revision's lane fills 53.78% of the fixed outline against the 55%
-for which it was sized. Timing figures that involve the frame-buffer macros
+Both revisions are signed off at both levels in release 1.2 (run record
+Release sign-off). The range revision's lane fills 54.50% of the fixed outline against the 55%
+for which it was sized. Release 1.2's goal of keeping setup at SS within 10 ps of release 1.1
+is missed at the range top, at +48.3 ps against +63.1 ps. The trial change of the metal-only stage
+belongs to neither revision and is not delivered. Timing figures that involve the frame-buffer macros
 rest on their typical-only view with a 10% derate and are estimates, so the
 macros' own characterisation is still to be signed off. The range revision
 awaits approval of its null and overflow rules.

@@ -252,6 +252,56 @@ as the layout reports it (cells, taps and macros over the core).
      - 0
      - 0
      - 49.63% and 53.78%
+   * - `spares_eco`_ (base lane with spare cells, hold repair on routes)
+     - f2c4852
+     - lane
+     - final (flow)
+     - +94.4
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 49.90%
+   * - `spares_eco`_ (first release 1.2 run, stopped)
+     - 1fe9930
+     - both revisions
+     - lanes PASS; tops fail clocks (152 ps slew at the channel's spare flops)
+     - lanes +94.0, +97.5
+     - 0
+     - lanes +8.7, +10.9
+     - 0
+     - 0
+     - 49.90% and 54.50%
+   * - `spares_eco`_ (top repair margin 100 ps, range top 40 ps)
+     - f92104a
+     - both tops
+     - sign-off slack only
+     - +104.4, +48.3
+     - 0
+     - +9.2, +9.2
+     - 0
+     - not run
+     -
+   * - `spares_eco`_ (trial change on the range lane)
+     - f3dfd42
+     - range lane
+     - metal-only ECO and the range configuration's sign-off (gatesim, equiv, rtl fail by design)
+     - +98.5
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 54.50%
+   * - `release_signoff`_ (release 1.2, four levels)
+     - 5845731
+     - both revisions
+     - clean whole sign-off: all four PASS
+     - +94.0, +104.4, +97.5, +48.3
+     - 0
+     - +8.7, +9.2, +10.9, +9.2
+     - 0
+     - 0
+     - 49.90% and 54.50%
 
 .. _lane_deque_depth: lane_deque_depth.rst
 .. _lane_outline: lane_outline.rst
@@ -269,3 +319,4 @@ as the layout reports it (cells, taps and macros over the core).
 .. _release_signoff: release_signoff.rst
 .. _range_area: range_area.rst
 .. _power_area: power_area.rst
+.. _spares_eco: spares_eco.rst

@@ -1,6 +1,64 @@
 Release sign-off
 ================
 
+Release 1.2
+-----------
+
+Release 1.2 was built and signed off from a fresh clone of 5845731 with an empty ``build/`` folder,
+by ``make signoff SIGNOFF_FLAGS=--record`` followed by ``make handoff``, in 85 minutes on 15 cores.
+The base top's sign-off in that run was killed by the kernel for lack of memory while both tops
+and a sign-off run of the trial change shared the machine, so its drop share and the hand-off
+failed with it. It was run again alone on the same layout (``make signoff-top
+SIGNOFF_FLAGS=--record``, 41 minutes), followed by ``make check-ir-share`` and ``make
+handoff``. The commits after 5845731 change only documents, run records and the trial's and
+checks' scripts, which the release run does not use. The verdicts::
+
+    SIGNOFF PASS wfe_lane-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wfe_lane-range: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wfe_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS wfe_top-range: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The goals check of each level passed, the power goals among them. Every own check passed for
+both revisions: scan shift through all 106 chains (the spare flops counted off the chains), the
+reset check (51 items), flat timing in both modes, the SLVT share, the drop shares, the hold delay
+cells against each level's goal, the spare cells and the comparison of the range revision's rows,
+macros, pins and grid with the base's. One goal of this release is missed: the range top's setup
+at SS, +48.3 ps, is 14.8 ps below release 1.1's +63.1 ps, where 10 were allowed (``signoff/pending``,
+run record Spare cells and the metal-only ECO).
+
+=====================================  ===========  ===========  ===========  ===========
+Figure                                 Base lane    Base top     Range lane   Range top
+=====================================  ===========  ===========  ===========  ===========
+Setup at SS                            +94.0 ps     +104.4 ps  +97.5 ps     +48.3 ps
+Hold at FF                             +8.7 ps      +9.2 ps   +10.9 ps     +9.2 ps
+Flat timing, setup and hold                         +107.0,                   +51.0,
+(``make check-flat-timing``, func)                  +10.1 ps                  +10.1 ps
+Flat timing in shift mode                           +6,771.1,                 +6,750.4,
+                                                    +10.1 ps                  +10.1 ps
+Power (workload run)                   26.3 mW      228.7 mW  27.9 mW      241.3 mW
+Power (every lane kind 1 SUM)          66.6 mW      557.2 mW      68.4 mW     572.4 mW
+Static drop, worst rail                0.27%        1.21%        0.31%        1.22%
+Drop of lane and top together                       1.49%                    1.54%
+SLVT share (``make check-vt-share``)   4.5%         1.0%         11.2%        1.0%
+Utilization                            49.90%                    54.50%
+Cells at synthesis                     26,013       16,800       31,233       16,800
+Scan chains                            564 to 699   645 to 646   532 to 668   645 to 646
+Hold delay cells                       1,610        1,579        1,880        1,588
+Spare cells (ties aside), groups       585, 39      512, 35      585, 39      512, 35
+Farthest logic cell from a group       13.5 um      23.9 um      13.4 um      23.9 um
+Clock latency at SS and FF             218, 130 ps  372, 238 ps       229, 136 ps  372, 238 ps
+ROWS workload, beats/cycle, latency    1.0, 11      1.0, 11      1.0, 11      1.0, 11
+RANGE rate case                                                  0.339        0.339
+Coverage, lines and branches           100%, 100%   100%, 99.3%       100%, 100%   100%, 99.5%
+Mutants caught, all and control        90%, 95%     97%, 100%       90%, 95%     97%, 100%
+=====================================  ===========  ===========  ===========  ===========
+
+The power of the load in which every lane runs kind 1 SUM comes from ``make power-sum`` on the
+release layouts after the run (35 minutes). Its summary stopped at first, because it reads the
+workload figure of the base top's report, which the killed run had not written; the four figures
+are those of the power check's reports, and they are 66.6, 68.4, 557.2 and 572.4 mW. The mutant survivors are those listed for release 1.1 below; the
+release changes no RTL.
+
 Release 1.1
 -----------
 

@@ -10,7 +10,7 @@ built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C. It comes in two revisions with 
 outlines, pins and macro placement: the base revision, and the range revision, which adds RANGE
 frames with a value offset.
 
-![The routed base lane of release 1.1: the eight frame-buffer macros in four columns (green), registers (blue), logic (grey), clock buffers and gates (red), hold delay cells (orange), the M5 and M6 straps (light) and the pin strip on the south edge (purple)](doc/figures/lane.png)
+![The routed base lane of release 1.2: the eight frame-buffer macros in four columns (green), registers (blue), logic (grey), clock buffers and gates (red), hold delay cells (orange), spare cell groups on their 20 um grid (teal), the M5 and M6 straps (light) and the pin strip on the south edge (purple)](doc/figures/lane.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -19,31 +19,35 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Both releases hold both revisions, and both are signed off at both levels. The base revision
-supports ROWS frames and RANGE frames bounded by peers; the range revision adds RANGE frames
-with a value offset and is built as a patch and an ECO on the frozen base (`eco/range/`).
-Release 1.1 clocks the frame-buffer macros only when they are used and recovers most of the
-hold repair (`runs/power_area.rst`). Release 1.0's figures come from its clean whole sign-off
-(`runs/release_signoff.rst`, made at d0e282b); release 1.1's from the clean whole sign-off made
-at 21516b7 (`runs/release_signoff.rst`, section Release 1.1), with the project's own checks on
-the same layouts. Each cell gives release 1.0, then release 1.1.
+Both revisions are signed off at both levels in releases 1.1 and 1.2, and release 1.2 leaves one
+goal of its own open. The base revision supports ROWS frames and RANGE frames bounded by peers; the
+range revision adds RANGE frames with a value offset and is built as a patch and an ECO on the
+frozen base (`eco/range/`). Release 1.1 clocks the frame-buffer macros only when they are used and
+recovers most of the hold repair (`runs/power_area.rst`). Release 1.2 adds spare cells to every
+level and a metal-only ECO stage, proven on a trial change of the range lane that no release
+carries (`runs/spares_eco.rst`). Release 1.1's figures come from its clean whole sign-off made at
+21516b7, release 1.2's from the clean whole sign-off made at 5845731 (`runs/release_signoff.rst`,
+sections Release 1.1 and Release 1.2), with the project's own checks on the same layouts. Each cell
+gives release 1.1, then release 1.2; release 1.0's figures are in the run record.
 
 | Target | Limit | Base lane | Base top | Range lane | Range top |
 |---|---|---|---|---|---|
 | Sustained throughput, ROWS (`+test=workload`) | 1 beat per cycle | 1.0 / 1.0 | 1.0 / 1.0 | 1.0 / 1.0 | 1.0 / 1.0 |
 | Latency, ROWS frames | at most 15 cycles | 11 / 11 | 11 / 11 | 11 / 11 | 11 / 11 |
 | RANGE offset frames, rate case | none set |  |  | 0.339 / 0.339 beats per cycle | 0.339 / 0.339 beats per cycle |
-| Setup slack at SS, both modes | at least 0 | +104.7 / +96.1 ps | +72.1 / +101.4 ps | +50.2 / +86.8 ps | +71.8 / +63.1 ps |
-| Hold slack at FF, both modes | at least 0 | +10.9 / +10.9 ps | +10.1 / +9.4 ps | +9.6 / +9.5 ps | +10.0 / +9.4 ps |
-| Flat timing, top with eight lanes (`make check-flat-timing`) | at least 0 |  | setup +66.3 / +86.4 ps, hold +10.7 / +10.0 ps |  | setup +45.8 / +50.8 ps, hold +10.7 / +10.1 ps |
-| Power, workload run | release 1.1 goals: lane 48 and 50 mW, top 405 and 421 mW | 66.1 / 26.4 mW | 547.8 / 229.5 mW | 67.2 / 27.6 mW | 556.5 / 239.4 mW |
-| Static IR drop | lane 1.0%, top 2.0%, 3% together | 0.45% / 0.29% | 1.89% / 1.20% (2.25% / 1.50% together) | 0.24% / 0.31% | 1.92% / 1.21% (2.16% / 1.52% together) |
-| SLVT share (`make check-vt-share`) | at most 28% of cells | 1.3% / 5.3% | 1.1% / 1.2% | 5.1% / 8.6% | 1.1% / 1.2% |
-| Utilization at the fixed lane outline | 55% with the range logic | 51.68% / 49.63% |  | 54.26% / 53.78% |  |
+| Setup slack at SS, both modes | at least 0; release 1.2: at most 10 ps below release 1.1 | +96.1 / +94.0 ps | +101.4 / +104.4 ps | +86.8 / +97.5 ps | +63.1 / +48.3 ps (open, 14.8 ps below) |
+| Hold slack at FF, both modes | at least 0 | +10.9 / +8.7 ps | +9.4 / +9.2 ps | +9.5 / +10.9 ps | +9.4 / +9.2 ps |
+| Flat timing, top with eight lanes (`make check-flat-timing`) | at least 0 |  | setup +86.4 / +107.0 ps, hold +10.0 / +10.1 ps |  | setup +50.8 / +51.0 ps, hold +10.1 / +10.1 ps |
+| Power, workload run | goals: lane 48 and 50 mW, top 405 and 421 mW | 26.4 / 26.3 mW | 229.5 / 228.7 mW | 27.6 / 27.9 mW | 239.4 / 241.3 mW |
+| Power, every lane kind 1 SUM at one beat per cycle (`make power-sum`) | none set (die budget) | 66.7 / 66.6 mW | 558.1 / 557.2 mW | 68.1 / 68.4 mW | 569.9 / 572.4 mW |
+| Static IR drop | lane 1.0%, top 2.0%, 3% together | 0.29% / 0.27% | 1.20% / 1.21% (1.50% / 1.49% together) | 0.31% / 0.31% | 1.21% / 1.22% (1.52% / 1.54% together) |
+| SLVT share (`make check-vt-share`) | at most 28% of cells | 5.3% / 4.5% | 1.2% / 1.0% | 8.6% / 11.2% | 1.2% / 1.0% |
+| Utilization at the fixed lane outline | 55% with the range logic | 49.63% / 49.90% |  | 53.78% / 54.50% |  |
 | Outline | lane 15,290 um^2, top 152,830 um^2, 3:2 | 110.808 x 137.97 um | 478.872 x 319.14 um | same | same |
-| Scan chains (`make check-scan`) | at most 800 flops | 12 x 620 / 12 x 564 to 699 | 10 x 646 / 10 x 645 to 646 | 12 x 610 / 12 x 532 to 668 | 10 x 646 / 10 x 645 to 646 |
-| Cells at synthesis (estimates: about 26,000 and 17,000) | ceilings 52,000 and 34,000 | 26,055 / 26,013 | 16,806 / 16,800 | 31,161 / 31,233 | 16,806 / 16,800 |
-| Hold delay cells (`make check-hold-cells`) | release 1.1 goals: 2,095, 2,277, 2,552, 2,393 | 5,753 / 1,966 | 4,554 / 1,950 | 5,101 / 1,916 | 4,787 / 2,039 |
+| Scan chains (`make check-scan`) | at most 800 flops | 12 x 564 to 699 / same | 10 x 645 to 646 / same | 12 x 532 to 668 / same | 10 x 645 to 646 / same |
+| Cells at synthesis (estimates: about 26,000 and 17,000) | ceilings 52,000 and 34,000 | 26,013 / 26,013 | 16,800 / 16,800 | 31,233 / 31,233 | 16,800 / 16,800 |
+| Hold delay cells (`make check-hold-cells`) | goals: 2,095, 2,277, 2,552, 2,393 | 1,966 / 1,610 | 1,950 / 1,579 | 1,916 / 1,880 | 2,039 / 1,588 |
+| Spare cells (`make check-spares`) | at least 1% of synthesized cells; a group within 15 um (lane), 25 um (top) | none / 585 in 39 groups, 13.5 um | none / 512 in 35 groups, 23.9 um | none / 585 in 39 groups, 13.4 um | none / 512 in 35 groups, 23.9 um |
 | Sign-off verdict | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS |
 
 ## Required tools
@@ -62,33 +66,46 @@ four main tools is kept in `tools/`.
     make sim             # every testbench run of the base revision in Verilator
     make sim-range       # the range revision's runs on its patched copy
     make cases           # regenerate the test vectors from the reference model (cases-range for the range revision)
+    make check-spares    # spare cells of both levels: count, reach, ties, chains, placement (check-spares-range likewise)
+    make metal-eco       # a metal-only change: ECO_FROM (a final lane), ECO_EDIT (gate-level edit), ECO_TO (result)
+    make trial           # the trial change of the range lane on its spares, with its checks and testbench runs
+    make power-sum       # sign-off's power check of all four levels with every lane running kind 1 SUM
 
 `build/` holds every result and may be a link to a folder elsewhere. The range revision's RTL and
 testbench changes are patches in `eco/range/`, applied by make to a copy under `build/range/`.
 
 ## Status
 
-Release 1.1 is the commit that records the clean run of 21516b7 in `runs/release_signoff.rst`;
-its build inputs are those of 21516b7. That run gives SIGNOFF PASS for the lane and the top of
-both revisions, and the project's own checks pass for both revisions, including the count of
-hold delay cells against each level's goal. `signoff/pending` is empty. Release 1.0 remains
-buildable from d0e282b.
+Release 1.2 is the commit that records the clean run of 5845731 in `runs/release_signoff.rst`; its
+build inputs are those of 5845731. That run gives SIGNOFF PASS for the lane and the top of both
+revisions (the base top's sign-off, killed there for lack of memory, was run again alone on the
+same layout), and the project's own checks pass for both revisions, the spare-cell check and the count
+of hold delay cells among them. One goal of release 1.2 is missed and stands in `signoff/pending`:
+the range top's setup slack at SS, +48.3 ps, is 14.8 ps below release 1.1's, where 10 were allowed.
+Release 1.1 remains buildable from 21516b7 and release 1.0 from d0e282b.
 
 The RTL of the base revision was frozen at c0a2168 and changed twice after it (doc/spec.rst,
 section RTL freeze): each lane's parking queue holds two beats, not four, and each frame-buffer
-macro port now has a clock gate, so the macros are clocked only in the cycles that use them.
-The lane's chains are stitched by clock-gate branch, and the top's tree, its lane branch and its
-hold repair were reworked (`runs/power_area.rst`).
+macro port has a clock gate. Release 1.2 changes no RTL. The trial change of the metal-only stage
+(`eco/trial/`, `make trial`) belongs to neither revision; on the range lane's layout its base layers
+and abstract are unchanged, its netlist is proved equal to its RTL, and the top times flat with it,
+while the range lane's sign-off configuration fails its gate-level runs and its equivalence with
+the range RTL exactly where the trial rule changes the inexact bits (`runs/spares_eco.rst`).
 
 Known weaknesses: results that touch the frame-buffer macros rest on their typical-only timing
-view with a 10% derate and are estimates. Hold at FF is about +10 ps at every level. Paths into
-the lanes keep 17 ps of hold margin, because sign-off's extraction lumps each straight wire of
-the lanes' clock branch into one resistor and reads the lanes' pins up to 17 ps late; the flow's
-extraction cannot be set to read alike. The ingress inputs take 1,750 of the top's 1,950 hold
-cells, since a port budget's reference pin earns no credit for the common clock path. The clock
-mux has lost its consensus term and may glitch if `scan_mode` changes while both clocks are
-high, which the integration notes forbid. The range top's setup slack, +63.1 ps, is 8.7 ps below
-release 1.0's. Under backpressure the range revision stalls a little more often than the base
+view with a 10% derate and are estimates. Hold at FF is about +9 ps at every level. Paths into the
+lanes keep 17 ps of hold margin, because sign-off's extraction lumps each straight wire of the lanes'
+clock branch into one resistor; the flow's extraction cannot be set to read alike. The ingress
+inputs take 1,209 of the top's 1,579 hold cells, since a port budget's reference pin earns no credit
+for the common clock path. The clock mux has lost its consensus term and may glitch if `scan_mode`
+changes while both clocks are high, which the integration notes forbid. The range top cannot size
+the frozen base top's repeaters, which sets its setup slack. The lane's spare flops hang on
+free-running leaves about 100 ps ahead of the registers behind the clock gates, so a change moves a
+used spare flop's clock pin onto a register's leaf, as the trial does. The metal-only stage is
+written for the lane; the top's spares are in place, but a change of the top needs the same steps
+written for its views. The trial's edit names the combinational loads of `inexact8` as the release
+layout has them, which another layout would rename. The flow places no metal fill, so the stage has
+none to renew. Under backpressure the range revision stalls a little more often than the base
 (`runs/range_area.rst`). The lane's DRC pass rests on the sign-off command's sampled windows.
 Mutant survivors without a test that kills them are listed with their reasons in
 `runs/release_signoff.rst`; most reasons are argued rather than proved.
