@@ -228,3 +228,4 @@ clean-lane:
 include flow/range.mk
 include flow/trial.mk
 include flow/metal_eco.mk
+include flow/g1100.mk

@@ -9,7 +9,11 @@ RANGE_LANE_RTL = $(RANGE_BUILD)/rtl/wfe_pkg.sv \
 # The range levels reuse the base flow's rules in a second make on their own folders. The stage that
 # each starts from is built here, so that make takes it as it is there (-o) and never goes back to
 # a floorplan or a power grid of its own.
-RANGE_STARTS = -o $(LANE_RANGE_BUILD)/pdn.odb -o $(TOP_RANGE_BUILD)/eco.odb -o $(TOP_BUMP_TABLE)
+# The range top starts from the base top's final database (eco: the repair may add and size only its own
+# cells) or from the base top's power grid (pdn: it places its own cells on the base floorplan).
+RANGE_TOP_FROM ?= eco
+RANGE_TOP_START = $(if $(filter eco,$(RANGE_TOP_FROM)),eco.odb,pdn.odb)
+RANGE_STARTS = -o $(LANE_RANGE_BUILD)/pdn.odb -o $(TOP_RANGE_BUILD)/$(RANGE_TOP_START) -o $(TOP_BUMP_TABLE)
 RANGE_LANE_VIEWS = TOP_LANE_LEF=$(LANE_RANGE_BUILD)/wfe_lane.lef TOP_LANE_LIB=$(LANE_RANGE_BUILD)/wfe_lane_ss.lib \
   TOP_LANE_FAST_LIB=$(LANE_RANGE_BUILD)/wfe_lane_ff.lib TOP_LANE_GDS=$(LANE_RANGE_BUILD)/final.gds
 # The range lane may also use the kit's hold buffers (HB1xp67 to HB4xp67 in LVT), which the base lane
@@ -31,10 +35,13 @@ RANGE_TOP_ECO_SETUP_MARGIN ?= 40
 # lane 3 has, for 20 hold cells fewer. Its input branch stays where the tree builder puts it.
 RANGE_LANE_EARLY_GATES =
 
+RANGE_LANE_HANDOFF ?= build/handoff/lane_range
+RANGE_TOP_HANDOFF ?= build/handoff/top_range
+
 range_make = $(MAKE) --no-print-directory LANE_BUILD=$(LANE_RANGE_BUILD) LANE_RTL='$$(RANGE_LANE_RTL)' \
   LANE_DONT_USE='$(RANGE_LANE_DONT_USE)' LANE_EARLY_GATES='$(RANGE_LANE_EARLY_GATES)' \
-  TOP_BUILD=$(TOP_RANGE_BUILD) $(RANGE_LANE_VIEWS) LANE_HANDOFF=build/handoff/lane_range \
-  TOP_HANDOFF=build/handoff/top_range TOP_FINAL_FROM=eco $(RANGE_STARTS)
+  TOP_BUILD=$(TOP_RANGE_BUILD) $(RANGE_LANE_VIEWS) LANE_HANDOFF=$(RANGE_LANE_HANDOFF) \
+  TOP_HANDOFF=$(RANGE_TOP_HANDOFF) TOP_FINAL_FROM=$(if $(filter eco,$(RANGE_TOP_FROM)),eco,$(TOP_FINAL_FROM)) $(RANGE_STARTS)
 
 .PHONY: rtl-range synth-lane-range import-lane-range place-lane-range cts-lane-range route-lane-range \
   final-lane-range views-lane-range check-lane-range equiv-lane-range early-lane-range signoff-lane-range \
@@ -107,7 +114,7 @@ early-lane-range: $(LANE_RANGE_BUILD)/pdn.odb
 
 signoff-lane-range: $(LANE_RANGE_BUILD)/pdn.odb
 	+@$(range_make) final-lane views-lane
-	$(SIGNOFF) run signoff/wfe_lane_range.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_gated,wfe_lane_range,-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 
 # Top ECO: the frozen top's final database with the range lanes' views. Its abstract must equal the
 # base lane's, since the top's database holds the base lane's. The base cells are locked while the
@@ -129,12 +136,21 @@ $(TOP_RANGE_BUILD)/eco.odb: $(TOP_RANGE_BUILD)/eco.stamp
 
 eco-top-range: $(TOP_RANGE_BUILD)/eco.odb
 
+# The other start: the base top's database after its power grid, which holds the top's netlist, outline,
+# lanes, pins and grid and no placed standard cell. The range top's own placement, tree, repair and routing
+# follow by the base rules, with the range lanes' views.
+$(TOP_RANGE_BUILD)/start.stamp: $(RANGE_BASE_TOP)/pdn.odb FORCE
+	$(call stamp,$(RANGE_BASE_TOP)/pdn.odb,)
+
+$(TOP_RANGE_BUILD)/pdn.odb: $(TOP_RANGE_BUILD)/start.stamp
+	cp $(RANGE_BASE_TOP)/pdn.odb $@
+
 # fill, final database, extraction, drop and GDS, by the base rules and scripts
-final-top-range: $(TOP_RANGE_BUILD)/eco.odb
+final-top-range: $(TOP_RANGE_BUILD)/$(RANGE_TOP_START)
 	+@$(range_make) final-top gds-top
 
 signoff-top-range: final-top-range
-	$(SIGNOFF) run signoff/wfe_top_range.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_gated,wfe_top_range,-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 
 # functional checks of the range revision on the patched copy, for CI
 # CI runs the lane's, where the patch lies; the top's run in the whole sign-off, to keep CI near 20 minutes

@@ -24,17 +24,48 @@ ci: ci-function ci-function-range-lane sim sim-park-bound-fault sim-range sim-ra
 # bad inputs of the spare, base-layer and abstract checks, on small cases
 ci: check-faults-quick
 
+# Memory: each sign-off run starts only once the machine holds its measured peak beside the runs already started
+# (flow/memory.cfg), and its own peak is measured from beside it into MEMORY_BUILD.
+MEMORY_BUILD ?= build/memory
+include flow/memory.cfg
+
+# $(call signoff_gated,CONFIG,ARGUMENTS) runs sign-off on signoff/CONFIG.toml within the machine's memory
+signoff_gated = python3 scripts/memory.py reserve $(1) $(SIGNOFF_GB_$(1)) $$$$ --folder $(MEMORY_BUILD)/reserved && \
+  { $(SIGNOFF) run signoff/$(1).toml $(2) & run=$$!; python3 scripts/memory.py watch $$run $(MEMORY_BUILD)/$(1).txt & \
+    watch=$$!; status=0; wait $$run || status=$$?; wait $$watch || true; \
+    python3 scripts/memory.py release $(1) --folder $(MEMORY_BUILD)/reserved; exit $$status; }
+
 # whole sign-off: the lane first, since the top's check of levels reads the lane's report
 signoff-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/wfe_lane_ss.lib
-	$(SIGNOFF) run signoff/wfe_lane.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_gated,wfe_lane,-D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 
 signoff-top: $(TOP_BUILD)/final.gds
-	$(SIGNOFF) run signoff/wfe_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_gated,wfe_top,-D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 
-# Every level of both revisions and the project's own checks run, so that one pass shows every miss. The
-# lanes of both revisions are signed off side by side, then the tops, whose check of levels reads the lanes'
-# reports. SIGNOFF_FLAGS=--record refreshes runs/signoff.csv.
+# The 1.0 GHz grade is signed off by signoff-g1000 only where its build inputs change. Otherwise its release
+# 1.2 sign-off stands: make signoff builds its layouts again, for the 1.1 GHz grade's comparisons, shows them
+# equal to release 1.2's (runs/release12_layouts.sha256), and signs off the 1.1 GHz grade.
+G1000_LAYOUTS = final-lane views-lane final-top gds-top final-lane-range views-lane-range final-top-range
+
+.PHONY: layouts-g1000 check-layouts-g1000 signoff-g1000
+
+layouts-g1000:
+	$(MAKE) --no-print-directory $(G1000_LAYOUTS)
+
+check-layouts-g1000:
+	$(call own_judge,build/g1000/layouts.txt,python3 scripts/layout_hashes.py check runs/release12_layouts.sha256)
+
 signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory layouts-g1000 || status=1; \
+	  $(MAKE) --no-print-directory check-layouts-g1000 || status=1; \
+	  $(MAKE) --no-print-directory signoff-g1100 || status=1; \
+	  exit $$status
+
+# Every level of both revisions of the 1.0 GHz grade and the project's own checks run, so that one pass shows
+# every miss. The lanes of both revisions are signed off side by side, then the tops, whose check of levels reads
+# the lanes' reports. SIGNOFF_FLAGS=--record refreshes runs/signoff.csv.
+signoff-g1000:
 	@status=0; \
 	  $(MAKE) -k -j 2 signoff-lane signoff-lane-range || status=1; \
 	  $(MAKE) -k -j 2 signoff-top signoff-top-range || status=1; \
@@ -72,13 +103,19 @@ endef
 
 .PHONY: handoff-signoff handoff-range
 
+# the sign-off runs whose reports go with each level (a grade names its own)
+HANDOFF_LANE_RUN ?= wfe_lane-$(REV)
+HANDOFF_TOP_RUN ?= wfe_top-$(REV)
+HANDOFF_LANE_RANGE_RUN ?= wfe_lane-range
+HANDOFF_TOP_RANGE_RUN ?= wfe_top-range
+
 handoff-signoff: signoff-lane-views handoff-top
-	$(call handoff_signoff,$(LANE_HANDOFF),$(LANE_BUILD),wfe_lane-$(REV),wfe_lane)
-	$(call handoff_signoff,$(TOP_HANDOFF),$(TOP_BUILD),wfe_top-$(REV),wfe_top)
+	$(call handoff_signoff,$(LANE_HANDOFF),$(LANE_BUILD),$(HANDOFF_LANE_RUN),wfe_lane)
+	$(call handoff_signoff,$(TOP_HANDOFF),$(TOP_BUILD),$(HANDOFF_TOP_RUN),wfe_top)
 
 handoff-range: final-top-range
 	+@$(range_make) signoff-lane-views handoff-top
-	$(call handoff_signoff,build/handoff/lane_range,$(LANE_RANGE_BUILD),wfe_lane-range,wfe_lane)
-	$(call handoff_signoff,build/handoff/top_range,$(TOP_RANGE_BUILD),wfe_top-range,wfe_top)
+	$(call handoff_signoff,$(RANGE_LANE_HANDOFF),$(LANE_RANGE_BUILD),$(HANDOFF_LANE_RANGE_RUN),wfe_lane)
+	$(call handoff_signoff,$(RANGE_TOP_HANDOFF),$(TOP_RANGE_BUILD),$(HANDOFF_TOP_RANGE_RUN),wfe_top)
 
 handoff: handoff-signoff handoff-range

@@ -98,3 +98,11 @@ check-faults-quick:
 	  > $(CHECKS_BUILD)/faults/quick/eco_pin_moved.lef
 	$(call own_fault,eco_pin_moved_small,abstract-pins,python3 scripts/lef_compare.py \
 	  $(CHECKS_CASES)/eco_lane_abstract.lef $(CHECKS_BUILD)/faults/quick/eco_pin_moved.lef)
+	$(call own_fault,layout_hashes_changed,tests/cases/own_checks/spares_lane.def,\
+	  python3 scripts/layout_hashes.py check $(CHECKS_CASES)/layout_hashes_changed.sha256)
+	@mkdir -p $(CHECKS_BUILD)/faults/quick/memory
+	@python3 scripts/memory.py reserve first 8 $$$$ --total 16 --folder $(CHECKS_BUILD)/faults/quick/memory && \
+	  if python3 scripts/memory.py reserve second 8 $$$$ --total 16 --timeout 0 \
+	    --folder $(CHECKS_BUILD)/faults/quick/memory; then \
+	    echo "memory_gate_full: a second run was let in beyond the machine's memory"; exit 1; \
+	  else echo "memory_gate_full: the second run waits for the first, and ends on its time-out"; fi

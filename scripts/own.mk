@@ -134,6 +134,9 @@ check-hold-cells: $(HOLD_LANE_DB) $(HOLD_TOP_DB)
 	  $(call hold_classes,top,$(HOLD_TOP_DB),$(TOP_SDC),$(TOP_LANE_LEF),$(TOP_LANE_FAST_LIB)) \
 	  && $(call hold_judge,top,$(TOP_HOLD_CELLS_GOAL)))
 
+RANGE_IR_LANE_REPORT ?= build/signoff/wfe_lane-range/report.json
+RANGE_IR_TOP_REPORT ?= build/signoff/wfe_top-range/report.json
+
 # Every check runs, so that one report shows every miss.
 own-checks:
 	@status=0; for check in scan reset-x flat-timing vt-share ir-share hold-cells spares; do \
@@ -147,7 +150,7 @@ own-checks-range:
 	+@$(range_make) -k OWN_BUILD=$(RANGE_BUILD)/own OWN_RTL=$(RANGE_BUILD)/rtl \
 	  OWN_LANE_DB=$(LANE_RANGE_BUILD)/final.odb OWN_TOP_DB=$(TOP_RANGE_BUILD)/final.odb \
 	  VT_LANE_DEF=$(LANE_RANGE_BUILD)/final.def VT_TOP_DEF=$(TOP_RANGE_BUILD)/final.def \
-	  IR_LANE_REPORT=build/signoff/wfe_lane-range/report.json IR_TOP_REPORT=build/signoff/wfe_top-range/report.json \
+	  IR_LANE_REPORT=$(RANGE_IR_LANE_REPORT) IR_TOP_REPORT=$(RANGE_IR_TOP_REPORT) \
 	  HOLD_LANE_DB=$(LANE_RANGE_BUILD)/final.odb HOLD_TOP_DB=$(TOP_RANGE_BUILD)/final.odb \
 	  LANE_HOLD_CELLS_GOAL=$(RANGE_LANE_HOLD_CELLS_GOAL) TOP_HOLD_CELLS_GOAL=$(RANGE_TOP_HOLD_CELLS_GOAL) \
 	  check-scan check-reset-x check-flat-timing check-vt-share check-ir-share check-hold-cells

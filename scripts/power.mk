@@ -14,14 +14,16 @@ POWER_SUM_TOP_FREE_GB ?= 25
 cases-power:
 	python3 model/gen_cases.py --power --out tests/cases --deque-depth $(DEQUE_DEPTH)
 
-# $(call power_sum_run,CONFIG,CHECKS,DEFINES) runs sign-off's CHECKS of signoff/CONFIG.toml on the sum load
-define power_sum_run
-	@echo "$(1): running"
-	@start=$$(date +%s); $(SIGNOFF) run signoff/$(1).toml --only $(2) -D power_run=$(POWER_SUM_RUN) $(3) \
-	  -j $(POWER_SUM_JOBS) --out $(POWER_SUM_BUILD)/$(1) > $(POWER_SUM_BUILD)/$(1).log 2>&1 || \
-	  { tail -20 $(POWER_SUM_BUILD)/$(1).log; echo "$(1): failed, see $(POWER_SUM_BUILD)/$(1).log"; exit 1; }; \
-	  tail -1 $(POWER_SUM_BUILD)/$(1).log; echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(POWER_SUM_BUILD)/$(1).time
+# $(call power_sum_run_in,FOLDER,CONFIG,CHECKS,DEFINES) runs sign-off's CHECKS of signoff/CONFIG.toml on the sum
+# load into FOLDER/CONFIG, and power_sum_run into POWER_SUM_BUILD
+define power_sum_run_in
+	@echo "$(2): running"
+	@start=$$(date +%s); $(SIGNOFF) run signoff/$(2).toml --only $(3) -D power_run=$(POWER_SUM_RUN) $(4) \
+	  -j $(POWER_SUM_JOBS) --out $(1)/$(2) > $(1)/$(2).log 2>&1 || \
+	  { tail -20 $(1)/$(2).log; echo "$(2): failed, see $(1)/$(2).log"; exit 1; }; \
+	  tail -1 $(1)/$(2).log; echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(1)/$(2).time
 endef
+power_sum_run = $(call power_sum_run_in,$(POWER_SUM_BUILD),$(1),$(2),$(3))
 
 define power_sum_memory
 	@free=$$(free -g | awk '/^Mem:/ { print $$7 }'); [ "$$free" -gt $(POWER_SUM_TOP_FREE_GB) ] || \

@@ -1,0 +1,71 @@
+include = ["signoff/wfe_top_g1100.limits.toml", "flow/top/bump_sources.toml"]
+name = "wfe_top_g1100-$rev"
+design = "designs/wfe_top.json"
+
+[vars]
+rev = "base"
+power_run = "test=workload"
+# the lane run whose power every lane copy counts with
+lane_report = "build/signoff/wfe_lane_g1100-$rev/report.json"
+
+[files]
+synth = "build/top_g1100/synth.v"
+def = "build/top_g1100/final.def"
+gds = "build/top_g1100/final.gds"
+
+# The grade keeps the 1.0 GHz grade's outline and pins; its own checks compare the lanes' places and the grid.
+[frozen]
+start = "build/top/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the die's floorplan does not change with the grade"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wfe_top_g1100.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wfe_top_g1100.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "wfe_lane"
+lef = "build/lane_g1100/wfe_lane.lef"
+gds = "build/lane_g1100/final.gds"
+lib = { slow = "build/lane_g1100/wfe_lane_ss.lib", typical = "build/lane_g1100/wfe_lane_tt.lib", fast = "build/lane_g1100/wfe_lane_ff.lib" }
+report = "$lane_report"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# rst_n asserts asynchronously into the reset synchronizer, whose output is released on the muxed clock
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stages"]
+modes = ["func"]
+reason = "an outside pin; assertion is asynchronous and the release passes two synchronizer stages"
+
+# the scan inputs carry data only while scan_en is 1; in the functional mode the scan flops take their D inputs
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan_in is read only in shift mode; scan_en is held at 0 in the functional mode"
+
+[power]
+workload = "$power_run"
+
+# power in the workload run, since the frame-buffer macros are clocked only when used
+[[goal]]
+figure = "power_mw"
+max = 275.0
