@@ -78,10 +78,9 @@ if {$lane_mode eq "shift"} {
 # broadcast, flow control, reset, configuration and scan inputs
 set_input_delay {*}$outside -max $input_max $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
-if {$lane_mode ne "shift"} {
-  foreach {pattern delay} $lane_input_hold {
-    set_input_delay {*}$outside -min $delay [get_ports $pattern]
-  }
+# the top's wires are the same in both modes, so the least delays hold in scan shift too
+foreach {pattern delay} $lane_input_hold {
+  set_input_delay {*}$outside -min $delay [get_ports $pattern]
 }
 
 # results, hold request and scan outputs

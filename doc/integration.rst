@@ -298,6 +298,60 @@ mode and corner as the sign-off applied them, the setup and hold reports at
 SS and FF in both modes and the drop report of each supply net from the
 sign-off run, with a SHA256SUMS file.
 
+Grades
+======
+
+The engine comes in two grades, both revisions each: 1.0 GHz (release 1.2's
+layouts, signed off in release 1.2) and 1.1 GHz, for parts whose HBM3 stacks
+run at 4.4 Gb/s per pin. The grades share the RTL, the outlines, pins, pin
+order, lane places and power grid of both levels, the bump table, the lane
+abstract and the spare-cell scheme; a chip takes the same floorplan for
+either. They differ in their cells, placement, clock trees and routes, and so
+in their GDS, netlists, parasitics and timing views: use each grade's hand-off
+as a whole and never mix a lane of one grade with a top of the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - ``clk``
+     - 1.0 ns
+     - 0.909 ns
+   * - ``s_axis_*`` budget outside the block
+     - 400 ps
+     - 400 ps
+   * - ``mN_axis_*`` budget outside the block
+     - 450 ps
+     - 450 ps
+   * - ``scan_clk``, every port in shift
+     - 10 ns; 2.0 ns
+     - 10 ns; 2.0 ns
+   * - Lane inputs: the top's share ahead of the lane (setup)
+     - 600 ps
+     - 600 ps
+   * - Lane outputs: the top's share after the lane (setup)
+     - 600 ps
+     - 620 ps
+   * - Lane inputs: least delay the top must give (hold)
+     - 0 ps
+     - ``stall`` 30 ps, ``bc_part_start`` 25 ps, ``bc_row_valid`` and
+       ``bc_valid`` 10 ps, ``bc_peer_start`` and ``bc_config`` 5 ps, others 0
+   * - Hand-off folders
+     - ``build/handoff/lane``, ``top``, ``lane_range``, ``top_range``
+       (release 1.2's run, make handoff-g1000)
+     - ``build/handoff/lane_g1100``, ``top_g1100``, ``lane_range_g1100``,
+       ``top_range_g1100`` (make handoff)
+
+The chip keeps the top's port budgets in ns for both grades, since the
+scanner and the writer do not get faster with the engine: at 1.1 GHz the
+``s_axis_*`` ports leave the block 509 ps of each cycle and the ``mN_axis_*``
+ports 459 ps. The lane budgets are internal to the engine; they are listed
+because a lane's timing views hold them, and the 1.1 GHz top relies on its
+own hold repair for the least delays in the table.
+
 Spare cells and metal-only changes
 ==================================
 

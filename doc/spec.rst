@@ -1616,3 +1616,126 @@ valid row. A row beat offered in the first cycle in which ``s_axis_tready`` is
 minimum length of ``rst_n`` stays 16 cycles (section Reset), because the range
 revision has the base revision's stages and its skid and walk are cleared in
 one cycle.
+
+1.1 GHz grade
+=============
+
+Parts whose HBM3 stacks run at 4.4 Gb/s per pin need the engine at 1.1 GHz to
+keep pace. The 1.1 GHz grade is the same RTL of both revisions at both levels,
+with the functional clock at 909 ps, on the outlines, pins, macro placement and
+power grid of the 1.0 GHz grade: the die's floorplan does not change with the
+grade. Everything else that the limits set stays as at 1.0 GHz: SS with
+on-chip variation, setup uncertainty 30 ps and hold 8 ps, scan shift at 10 ns,
+and the top's port budgets of 400 ps at ``s_axis_*`` and 450 ps at
+``m*_axis_*``, since the scanner and the writer do not get faster with the
+engine. Latency stays at 15 cycles and throughput at one beat per cycle.
+
+Worst paths at 909 ps before any change
+---------------------------------------
+
+Release 1.2's layouts were timed at 909 ps with the grade's constraints, first
+by sign-off's slack check alone and then by the flow's path lists grouped by
+cause (make paths-g1100-before; runs, 1.1 GHz grade). Sign-off read setup at SS
+of +3.0 ps (base lane), +6.5 ps (range lane), +13.4 ps (base top) and
+-42.7 ps (range top), each the 1.0 GHz slack less about 91 ps; hold is
+unchanged. By group, in the flow's reading at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Group
+     - Base revision
+     - Range revision
+   * - Lane ports
+     - +2.4 ps, ``bc_valid`` into the early clock gate of the input stage
+     - +5.9 ps, ``bc_valid`` into the skid's clock gate
+   * - Frame-boundary loop
+     - +81.0 ps, ``control5`` to ``u_frame.read_address6``
+     - +5.2 ps, ``key6`` to ``u_frame.threshold7``
+   * - Frame-buffer read (address and data)
+     - +20.8 ps, sum macro's read data to ``u_moving.result8``
+     - +36.9 ps, key macro's read data to the head's subtrahend
+   * - Cross-beat scan carry
+     - +16.0 ps, ``part_start5`` to ``u_scan.running6``
+     - +11.4 ps, ``beat4`` to ``u_scan.prefix5``
+   * - Deque
+     - +19.0 ps, ``u_deque.value6`` to ``u_deque.member``
+     - +40.9 ps, ``control6`` to ``u_deque.member``
+   * - Moving window, result
+     - +22.8 ps and +96.4 ps
+     - +10.6 ps and +100.1 ps
+   * - Broadcast into the lanes (top)
+     - +17.5 ps, ``bc_key[115]`` into lane 5
+     - -38.9 ps, ``bc_part_start[2]`` into lane 3
+   * - Result spine (top)
+     - +54.0 ps, lane 7's ``hold_req`` to ``stall``
+     - +24.1 ps, lane 5's ``res_data`` to its slice
+   * - Top ports
+     - +39.2 ps, ``m2_axis_tready`` into the slice's skid gate
+     - +39.1 ps, the same path
+   * - Scan shift
+     - at 10 ns, as at 1.0 GHz; no path near its bound
+     - the same
+
+Only the range top misses, on broadcast paths into the lanes, where the frozen
+base top's repeaters carry the range lanes' inputs and its repair may not size
+them. Every other group keeps a margin at the release 1.2 layouts themselves,
+so the grade closes by implementation with release 1.2's RTL, and both grades
+are built from one source.
+
+Fixes and where they live
+-------------------------
+
+- Constraints (``constraints/wfe_lane_g1100.sdc``, ``wfe_top_g1100.sdc``): the
+  functional clock at 909 ps, the top's reset bound at one cycle of 909 ps.
+- Lane port budgets. Flat timing of release 1.2's top with its eight lanes
+  (scripts/lane_boundary.tcl) measured what the top's registers and wires
+  take: up to 711 ps ahead of a lane input (``bc_key``, lane 5) and 636 ps
+  after a lane output (``hold_req``, lane 7), more than the 600 ps that the
+  1.0 GHz budget gives them, while the lane's own longest input path took
+  277 ps and its longest output path 193 ps. The grade's 91 ps therefore come
+  out of the lane's share: the top keeps 600 ps ahead of an input and gets
+  620 ps after an output; the lane keeps 279 ps after an input and 259 ps
+  before an output once the 30 ps of setup uncertainty are taken. For hold, each input
+  counts on the least delay that the top gave it at FF, less 5 ps and rounded
+  down to 5 ps where that stays above 0: ``stall`` 30 ps, ``bc_part_start``
+  25 ps, ``bc_row_valid`` and ``bc_valid`` 10 ps, ``bc_peer_start`` and
+  ``bc_config`` 5 ps, every other input 0 as before. ``bc_key`` and
+  ``bc_value`` reach the lanes up to 17 ps ahead of the lanes' mean clock, so
+  the top's wires do not cover their hold and the lane keeps padding them.
+- Lane loop, scan carry, frame-buffer read and deque: repaired by the flow's
+  sizing and cell choice at 909 ps within the SLVT share, with the 1.0 GHz
+  grade's placement density, tree and margins. No region or padding was
+  added: the base lane's flow read -7.6 ps after the tree, -0.8 ps after global
+  route and +6.4 ps in its final layout at SS, and the range lane's +19.7 ps.
+- Broadcast and result wires in the top: the top's repair at 909 ps with the
+  grade lanes' views sizes and buffers them; the top's tree keeps the lanes
+  60 ps behind the strip's mean arrival as in the 1.0 GHz grade, and no
+  useful skew beyond that is used.
+- The range top. The requirements freeze the top's floorplan and budgets for
+  the range revision; keeping the base top's placement and cells is the
+  project's own choice at 1.0 GHz, which left the range top no sizing freedom
+  on the broadcast repeaters. The 1.1 GHz grade drops that choice: its range
+  top starts from the grade's base top after the power grid (the same netlist,
+  outline, lanes, pins and grid) and places, sizes and routes its own standard
+  cells with the range lanes' views. At 909 ps the frozen repeaters alone
+  leave 42.7 ps of setup missing, which no added cell can win back, while the
+  floorplan and budgets that the requirements freeze are kept and compared
+  (sign-off's frozen pins, pin order and outline; the project's comparison of
+  outline, lanes and grid).
+- RTL: unchanged. No group needed an RTL change, so the 1.0 GHz grade was not
+  rebuilt and its release 1.2 sign-off stands (section Grades below).
+
+Grades
+------
+
+The 1.0 GHz grade keeps release 1.2's build inputs: its RTL, constraints,
+scripts, settings and configurations are those of commit 5845731. make
+signoff builds its layouts again, because the 1.1 GHz grade is compared with
+them, and shows each one equal to release 1.2's by checksum
+(runs/release12_layouts.sha256; a GDS with its dates set to zero), so release
+1.2's sign-off of the 1.0 GHz grade stands for release 1.3. The 1.1 GHz grade
+has its own configurations (``signoff/*_g1100.toml``), constraints, settings
+(``flow/g1100.cfg``) and build folders, and make signoff-g1100 builds and
+signs it off.

@@ -108,7 +108,7 @@ handoff-g1100: g1100
 	  HANDOFF_LANE_RANGE_RUN=wfe_lane_g1100-range HANDOFF_TOP_RANGE_RUN=wfe_top_g1100-range handoff
 
 pictures-g1100: g1100
-	+@$(g1100_make) picture-lane picture-top
+	+@$(g1100_make) picture-lane picture-top congestion-top
 
 # the grade's whole sign-off: lanes side by side, then the tops, then the own checks
 signoff-g1100-levels:
@@ -125,3 +125,33 @@ signoff-g1100:
 
 clean-g1100:
 	rm -rf $(G1100_LANE) $(G1100_TOP) $(G1100_LANE_RANGE) $(G1100_TOP_RANGE) $(G1100_BUILD)
+
+# Worst setup paths of each level in the functional mode at SS under the grade's constraints, grouped by cause
+# (scripts/path_groups.py): paths-g1100-before on the 1.0 GHz grade's layouts, paths-g1100 on the grade's.
+G1100_PATHS = $(G1100_BUILD)/paths
+G1100_PATHS_COUNT = 3000
+
+# $(call paths_g1100,LEVEL,FOLDER,LANE FOLDER,SDC,NAME)
+define paths_g1100
+	@mkdir -p $(G1100_PATHS)
+	PATHS_DB=$(2)/final.odb PATHS_SPEF=$(2)/final.spef PATHS_SDC=$(4) MODE=func PATHS_COUNT=$(G1100_PATHS_COUNT) \
+	  PATHS_LIBS="$(LANE_SLOW_LIBS) $(LANE_MACRO_LIBS) $(if $(3),$(3)/wfe_lane_ss.lib)" \
+	  PATHS_LEFS="$(LANE_TECH_LEF) $(LANE_CELL_LEFS) $(LANE_MACRO_LEFS) $(if $(3),$(3)/wfe_lane.lef)" \
+	  PATHS_OUT=$(G1100_PATHS)/$(5).tsv PATHS_THREADS=$(FLOW_THREADS) $(PNR) scripts/path_list.tcl \
+	  > $(G1100_PATHS)/$(5).log 2>&1 || { tail -5 $(G1100_PATHS)/$(5).log; exit 1; }
+	python3 scripts/path_groups.py $(1) $(G1100_PATHS)/$(5).tsv --title $(5) | tee $(G1100_PATHS)/$(5).txt
+endef
+
+.PHONY: paths-g1100-before paths-g1100
+
+paths-g1100-before:
+	$(call paths_g1100,lane,$(LANE_BUILD),,$(G1100_LANE_SDC),lane_1000_at_909)
+	$(call paths_g1100,lane,$(LANE_RANGE_BUILD),,$(G1100_LANE_SDC),lane_range_1000_at_909)
+	$(call paths_g1100,top,$(TOP_BUILD),$(LANE_BUILD),$(G1100_TOP_SDC),top_1000_at_909)
+	$(call paths_g1100,top,$(TOP_RANGE_BUILD),$(LANE_RANGE_BUILD),$(G1100_TOP_SDC),top_range_1000_at_909)
+
+paths-g1100:
+	$(call paths_g1100,lane,$(G1100_LANE),,$(G1100_LANE_SDC),lane_g1100)
+	$(call paths_g1100,lane,$(G1100_LANE_RANGE),,$(G1100_LANE_SDC),lane_range_g1100)
+	$(call paths_g1100,top,$(G1100_TOP),$(G1100_LANE),$(G1100_TOP_SDC),top_g1100)
+	$(call paths_g1100,top,$(G1100_TOP_RANGE),$(G1100_LANE_RANGE),$(G1100_TOP_SDC),top_range_g1100)

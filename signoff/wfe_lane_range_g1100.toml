@@ -72,13 +72,34 @@ name = ["bc_key*", "bc_value*", "bc_last", "res_ready", "rst_n", "lane_id*", "sc
 modes = ["func"]
 input_ns = [0.0, 0.6]
 
+# in scan shift the same least delays hold, since the top's wires are the same
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.030, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+[[timing.port]]
+name = ["bc_part_start*"]
+modes = ["shift"]
+input_ns = [0.025, 2.0]
+
+[[timing.port]]
+name = ["bc_row_valid*", "bc_valid"]
+modes = ["shift"]
+input_ns = [0.010, 2.0]
+
+[[timing.port]]
+name = ["bc_peer_start*", "bc_config"]
+modes = ["shift"]
+input_ns = [0.005, 2.0]
+
+[[timing.port]]
+name = ["bc_key*", "bc_value*", "bc_last", "res_ready", "rst_n", "lane_id*", "scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
 
 # the outline was sized at RTL freeze for the range logic at 55% utilization
 [[goal]]
