@@ -324,6 +324,61 @@ yet, or has not passed, is marked open.
        power-sum``
      - passes, 1,916 by class; 66.7 and 558.1 mW (base), 68.1 and 569.9 mW
        (range) on release 1.1's layouts
+   * - GR-1
+     - The 1.1 GHz grade takes 91 ps from every path. Read at 909 ps, release
+       1.2's layouts keep +2.4 to +96 ps in every group of the lanes and the
+       base top (ports, frame-boundary loop, frame-buffer read, scan carry,
+       deque, broadcast, result spine), but the range top misses by 42.7 ps
+       on broadcast paths into the lanes, through the frozen base top's
+       repeaters.
+     - high
+     - Release 1.2's RTL for both grades; the grade's constraints and
+       configurations; the range top of the grade places, sizes and routes
+       its own standard cells on the base top's floorplan and grid with the
+       range lanes' views (specification, section 1.1 GHz grade).
+     - ``make paths-g1100-before`` and ``make paths-g1100``; the grade's whole
+       sign-off and own checks (run record 1.1 GHz grade)
+     - the grade's flow reads +6.4, +19.7, +60.6 and +78.7 ps at SS; the whole
+       sign-off is in the run record
+   * - GR-2
+     - The lanes' port budgets give the top 0.6 ns of 1.0, and at 0.909 ns
+       must be split again from the top's measured delays.
+     - medium
+     - Flat timing of release 1.2's top with its lanes measured up to 711 ps
+       ahead of an input and 636 ps after an output; the top keeps 600 ps
+       ahead of an input and gets 620 ps after an output, and inputs that the
+       top delays by more than 5 ps at FF get that as their hold budget.
+     - ``make lane-boundary``; the grade's lane and top sign-off and flat
+       timing (run record 1.1 GHz grade)
+     - budgets set; the first lane sign-off failed hold in scan shift, where
+       the budgets had not been given, and passes with them
+   * - GR-3
+     - Release 1.2's range lane put three hold buffers on ``bc_key[58]``, the
+       longest broadcast into lane 1, which the range top paid in setup
+       (+48.3 ps, 14.8 below release 1.1's, pending row
+       ``range-top-setup``).
+     - medium
+     - Each lane input counts on the least delay that the top gives it, where
+       that is above 0. ``bc_key`` is not such an input: it reaches the lanes
+       up to 7.5 ps ahead of their mean clock, so its padding stays in the
+       lane. The cost is removed in the 1.1 GHz grade by letting the range
+       top size its own repeaters. The 1.0 GHz grade keeps release 1.2's
+       inputs, so the row stays listed there with its figure.
+     - The lanes' input hold cells per revision and grade
+       (scripts/hold_ports.py, run record 1.1 GHz grade)
+     - open at 1.0 GHz (+48.3 ps); at 1.1 GHz the range top reads +78.7 ps
+       in the flow
+   * - GR-4
+     - Release 1.2's run lost the base top's sign-off to memory while another
+       sign-off shared the machine.
+     - medium
+     - Each sign-off run reserves its peak memory before it starts and waits
+       until the machine holds it beside the runs already started
+       (scripts/memory.py, flow/memory.cfg); its own peak is measured from
+       beside it.
+     - ``make check-faults-quick`` (a second run that would not fit waits and
+       times out); the release run (run record 1.1 GHz grade)
+     - the gate holds back a run that does not fit; peaks in the run record
    * - RR-1
      - A walking kind 3 beat waits for the lane enable, which waits for the
        walk to end, so every walk hangs the engine.

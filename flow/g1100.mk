@@ -155,3 +155,19 @@ paths-g1100:
 	$(call paths_g1100,lane,$(G1100_LANE_RANGE),,$(G1100_LANE_SDC),lane_range_g1100)
 	$(call paths_g1100,top,$(G1100_TOP),$(G1100_LANE),$(G1100_TOP_SDC),top_g1100)
 	$(call paths_g1100,top,$(G1100_TOP_RANGE),$(G1100_LANE_RANGE),$(G1100_TOP_SDC),top_range_g1100)
+
+# What the top's registers and wires take of each lane port, in flat timing of a routed top with its lanes
+# (scripts/lane_boundary.tcl), from the netlists and constraints that make check-flat-timing writes; the lane
+# budgets of the 1.1 GHz grade were set from its report on the 1.0 GHz grade (period 1000 ps).
+BOUNDARY_PERIOD ?= 1000
+.PHONY: lane-boundary
+lane-boundary:
+	@test -f $(OWN_BUILD)/flat/wfe_top_func.sdc || { echo "lane-boundary: run make check-flat-timing first"; exit 1; }
+	@mkdir -p $(G1100_BUILD)
+	FLAT_TECH_LEF=$(LANE_TECH_LEF) FLAT_LEFS="$(LANE_CELL_LEFS) $(LANE_MACRO_LEFS)" FLAT_SLOW_LIBS="$(LANE_SLOW_LIBS)" \
+	  FLAT_FAST_LIBS="$(LANE_FAST_LIBS)" FLAT_MACRO_LIBS="$(LANE_MACRO_LIBS)" FLAT_LANE_NETLIST=$(OWN_BUILD)/flat/wfe_lane.v \
+	  FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_TOP_NETLIST=$(OWN_BUILD)/flat/wfe_top.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SDC=$(OWN_BUILD)/flat/wfe_top_func.sdc FLAT_THREADS=$(FLOW_THREADS) BOUNDARY_PERIOD=$(BOUNDARY_PERIOD) \
+	  BOUNDARY_REPORT=$(G1100_BUILD)/lane_boundary.txt $(PNR) scripts/lane_boundary.tcl > $(G1100_BUILD)/lane_boundary.log 2>&1 \
+	  || { tail -5 $(G1100_BUILD)/lane_boundary.log; exit 1; }
+	@head -10 $(G1100_BUILD)/lane_boundary.txt

@@ -302,6 +302,36 @@ as the layout reports it (cells, taps and macros over the core).
      - 0
      - 0
      - 49.90% and 54.50%
+   * - `grade_1100`_ (release 1.2's layouts at 909 ps, slack check only)
+     - 5845731
+     - both revisions
+     - release layouts timed by sign-off at 909 ps
+     - +3.0, +13.4, +6.5, -42.7
+     - 0 lanes and base top
+     - +8.7, +9.2, +10.9, +9.2
+     - 0
+     - not run
+     - 49.90% and 54.50%
+   * - `grade_1100`_ (1.1 GHz grade, first flow; lanes' hold budgets in the functional mode only)
+     - 6fc9565
+     - both revisions
+     - final layouts, sign-off's slack check: lane hold fails in scan shift
+     - +8.9, +64.0, +25.3, +78.7
+     - 0
+     - -7.8 (base lane), -16.1 (range lane), +8.7, +9.5
+     - 0
+     - not run
+     - 50.30% and 54.74%
+   * - `grade_1100`_ (1.1 GHz grade, hold budgets in both modes)
+     - 8862188
+     - both revisions
+     - final layouts, sign-off's slack check
+     - +8.9, +64.0, +25.3, +78.7
+     - 0
+     - +10.9, +8.7, +1.7, +9.5
+     - 0
+     - not run
+     - 50.30% and 54.74%
 
 .. _lane_deque_depth: lane_deque_depth.rst
 .. _lane_outline: lane_outline.rst
@@ -320,3 +350,4 @@ as the layout reports it (cells, taps and macros over the core).
 .. _range_area: range_area.rst
 .. _power_area: power_area.rst
 .. _spares_eco: spares_eco.rst
+.. _grade_1100: grade_1100.rst

@@ -61,8 +61,12 @@ four main tools is kept in `tools/`.
 ## Build and test
 
     make ci              # the test command: functional checks of both revisions' lanes, flows through placement, early checks
-    make signoff         # every level of both revisions from a clean checkout to GDS, the whole sign-off and the own checks
-    make handoff         # databases, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC and sign-off reports of both revisions
+    make signoff         # the 1.0 GHz grade's layouts rebuilt and shown equal to release 1.2's, then the 1.1 GHz grade from
+                         # a clean checkout to GDS with the whole sign-off of both revisions and the own checks
+    make signoff-g1100   # the 1.1 GHz grade alone; make signoff-g1000 signs off the 1.0 GHz grade again where its inputs change
+    make handoff         # the 1.1 GHz grade's databases, GDS, LEF, Liberty, netlists, SPEF, SDC and sign-off reports of both
+                         # revisions (make handoff-g1000 for the 1.0 GHz grade, after make signoff-g1000)
+    make paths-g1100     # the worst paths of each level of the 1.1 GHz grade, grouped by cause (paths-g1100-before: release 1.2)
     make sim             # every testbench run of the base revision in Verilator
     make sim-range       # the range revision's runs on its patched copy
     make cases           # regenerate the test vectors from the reference model (cases-range for the range revision)
@@ -75,6 +79,12 @@ four main tools is kept in `tools/`.
 testbench changes are patches in `eco/range/`, applied by make to a copy under `build/range/`.
 
 ## Status
+
+Release 1.3 adds a 1.1 GHz grade of both revisions at both levels, on the 1.0 GHz grade's outlines, pins,
+lane and macro places and power grid, built from the same RTL (doc/spec.rst, section 1.1 GHz grade;
+`runs/grade_1100.rst`). The 1.0 GHz grade keeps release 1.2's build inputs, and make signoff shows its
+rebuilt layouts equal to release 1.2's, so release 1.2's sign-off stands for it. Sign-off runs reserve
+their measured peak memory before they start (`flow/memory.cfg`).
 
 Release 1.2 is the commit that records the clean run of 5845731 in `runs/release_signoff.rst`; its
 build inputs are those of 5845731. That run gives SIGNOFF PASS for the lane and the top of both
