@@ -110,11 +110,14 @@ handoff-g1100: g1100
 pictures-g1100: g1100
 	+@$(g1100_make) picture-lane picture-top congestion-top
 
-# the grade's whole sign-off: lanes side by side, then the tops, then the own checks
+# The grade's whole sign-off: the four layouts in one make, then the lanes' sign-off runs side by side and
+# the tops', without prerequisites. Two makes that look at the same stages at once race on their stamps (one
+# removed the other's new stamp in the first pass of release 1.3's run), so no make runs beside another.
 signoff-g1100-levels:
 	@status=0; \
-	  $(MAKE) -k -j 2 signoff-g1100-lane signoff-g1100-lane-range || status=1; \
-	  $(MAKE) -k -j 2 signoff-g1100-top signoff-g1100-top-range || status=1; \
+	  $(MAKE) --no-print-directory g1100 || status=1; \
+	  $(MAKE) -k -j 2 signoff-run-wfe_lane_g1100 signoff-run-wfe_lane_range_g1100 || status=1; \
+	  $(MAKE) -k -j 2 signoff-run-wfe_top_g1100 signoff-run-wfe_top_range_g1100 || status=1; \
 	  exit $$status
 
 signoff-g1100:

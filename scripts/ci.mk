@@ -35,6 +35,10 @@ signoff_gated = python3 scripts/memory.py reserve $(1) $(SIGNOFF_GB_$(1)) $$$$ -
     watch=$$!; status=0; wait $$run || status=$$?; wait $$watch || true; \
     python3 scripts/memory.py release $(1) --folder $(MEMORY_BUILD)/reserved; exit $$status; }
 
+# a sign-off run of signoff/CONFIG.toml on the layouts as they are, for the whole sign-off's parallel phases
+signoff-run-%:
+	$(call signoff_gated,$*,-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+
 # whole sign-off: the lane first, since the top's check of levels reads the lane's report
 signoff-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/wfe_lane_ss.lib
 	$(call signoff_gated,wfe_lane,-D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
@@ -67,8 +71,9 @@ signoff:
 # the lanes' reports. SIGNOFF_FLAGS=--record refreshes runs/signoff.csv.
 signoff-g1000:
 	@status=0; \
-	  $(MAKE) -k -j 2 signoff-lane signoff-lane-range || status=1; \
-	  $(MAKE) -k -j 2 signoff-top signoff-top-range || status=1; \
+	  $(MAKE) --no-print-directory layouts-g1000 || status=1; \
+	  $(MAKE) -k -j 2 signoff-run-wfe_lane signoff-run-wfe_lane_range || status=1; \
+	  $(MAKE) -k -j 2 signoff-run-wfe_top signoff-run-wfe_top_range || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) own-checks-range || status=1; \
 	  $(MAKE) check-spares-range || status=1; \
