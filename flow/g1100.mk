@@ -89,7 +89,9 @@ check-floorplan-g1100:
 	  $(call fpcheck_g1100,$(G1100_TOP_RANGE),$(TOP_BUILD),$(G1100_LANE_RANGE)/wfe_lane.lef,top_range); \
 	  exit $$status
 
-# all-lanes SUM power of the grade, by the 1.0 GHz grade's procedure on the grade's configurations
+# all-lanes SUM power of the grade, by the 1.0 GHz grade's procedure on the grade's configurations, with the
+# bench's clock at the grade's period
+power-sum-g1100: POWER_SUM_RUN = +test=sum_load +period_ns=0.909
 power-sum-g1100:
 	@mkdir -p $(G1100_BUILD)/power_sum
 	$(call power_sum_run_in,$(G1100_BUILD)/power_sum,wfe_lane_g1100,$(POWER_SUM_LANE_CHECKS),)
@@ -98,7 +100,7 @@ power-sum-g1100:
 	  -D lane_report=$(G1100_BUILD)/power_sum/wfe_lane_g1100/report.json)
 	$(call power_sum_run_in,$(G1100_BUILD)/power_sum,wfe_top_range_g1100,power,\
 	  -D lane_report=$(G1100_BUILD)/power_sum/wfe_lane_range_g1100/report.json)
-	python3 -c "$$power_sum_summary" $(G1100_BUILD)/power_sum $(POWER_SUM_RUN) $(G1100_CONFIGS) \
+	python3 -c "$$power_sum_summary" $(G1100_BUILD)/power_sum '$(POWER_SUM_RUN)' $(G1100_CONFIGS) \
 	  > $(G1100_BUILD)/power_sum/summary.txt
 	@cat $(G1100_BUILD)/power_sum/summary.txt
 

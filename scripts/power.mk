@@ -18,7 +18,7 @@ cases-power:
 # load into FOLDER/CONFIG, and power_sum_run into POWER_SUM_BUILD
 define power_sum_run_in
 	@echo "$(2): running"
-	@start=$$(date +%s); $(SIGNOFF) run signoff/$(2).toml --only $(3) -D power_run=$(POWER_SUM_RUN) $(4) \
+	@start=$$(date +%s); $(SIGNOFF) run signoff/$(2).toml --only $(3) -D 'power_run=$(POWER_SUM_RUN)' $(4) \
 	  -j $(POWER_SUM_JOBS) --out $(1)/$(2) > $(1)/$(2).log 2>&1 || \
 	  { tail -20 $(1)/$(2).log; echo "$(2): failed, see $(1)/$(2).log"; exit 1; }; \
 	  tail -1 $(1)/$(2).log; echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(1)/$(2).time
@@ -86,6 +86,6 @@ power-sum:
 	$(call power_sum_run,wfe_top,power,-D lane_report=$(POWER_SUM_BUILD)/wfe_lane/report.json)
 	$(call power_sum_memory)
 	$(call power_sum_run,wfe_top_range,power,-D lane_report=$(POWER_SUM_BUILD)/wfe_lane_range/report.json)
-	python3 -c "$$power_sum_summary" $(POWER_SUM_BUILD) $(POWER_SUM_RUN) wfe_lane wfe_lane_range wfe_top wfe_top_range \
+	python3 -c "$$power_sum_summary" $(POWER_SUM_BUILD) '$(POWER_SUM_RUN)' wfe_lane wfe_lane_range wfe_top wfe_top_range \
 	  > $(POWER_SUM_BUILD)/summary.txt
 	@cat $(POWER_SUM_BUILD)/summary.txt

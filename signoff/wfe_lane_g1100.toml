@@ -4,7 +4,7 @@ design = "designs/wfe_lane.json"
 
 [vars]
 rev = "base"
-power_run = "test=workload"
+power_run = "test=workload +period_ns=0.909"
 
 [files]
 synth = "build/lane_g1100/synth.v"

@@ -5,7 +5,7 @@ design = "designs/wfe_lane_range.json"
 [vars]
 rev = "range"
 layout = "build/lane_range_g1100"
-power_run = "test=workload"
+power_run = "test=workload +period_ns=0.909"
 
 # layout: the folder of the final layout, which a metal-only change gives as its own
 [files]

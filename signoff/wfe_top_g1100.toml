@@ -4,7 +4,7 @@ design = "designs/wfe_top.json"
 
 [vars]
 rev = "base"
-power_run = "test=workload"
+power_run = "test=workload +period_ns=0.909"
 # the lane run whose power every lane copy counts with
 lane_report = "build/signoff/wfe_lane_g1100-$rev/report.json"
 
