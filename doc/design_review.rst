@@ -338,8 +338,8 @@ yet, or has not passed, is marked open.
        range lanes' views (specification, section 1.1 GHz grade).
      - ``make paths-g1100-before`` and ``make paths-g1100``; the grade's whole
        sign-off and own checks (run record 1.1 GHz grade)
-     - the grade's flow reads +6.4, +19.7, +60.6 and +78.7 ps at SS; the whole
-       sign-off is in the run record
+     - passes: SIGNOFF PASS at all four levels of the grade, setup +8.9,
+       +64.0, +25.3 and +78.7 ps at SS, flat timing +46.2 and +19.7 ps
    * - GR-2
      - The lanes' port budgets give the top 0.6 ns of 1.0, and at 0.909 ns
        must be split again from the top's measured delays.
@@ -350,8 +350,9 @@ yet, or has not passed, is marked open.
        top delays by more than 5 ps at FF get that as their hold budget.
      - ``make lane-boundary``; the grade's lane and top sign-off and flat
        timing (run record 1.1 GHz grade)
-     - budgets set; the first lane sign-off failed hold in scan shift, where
-       the budgets had not been given, and passes with them
+     - passes: the first lane sign-off failed hold in scan shift, where the
+       budgets had not been given; with them the lanes read +10.9 and
+       +1.7 ps hold, and flat timing +10.1 ps hold in both modes
    * - GR-3
      - Release 1.2's range lane put three hold buffers on ``bc_key[58]``, the
        longest broadcast into lane 1, which the range top paid in setup
@@ -366,8 +367,10 @@ yet, or has not passed, is marked open.
        inputs, so the row stays listed there with its figure.
      - The lanes' input hold cells per revision and grade
        (scripts/hold_ports.py, run record 1.1 GHz grade)
-     - open at 1.0 GHz (+48.3 ps); at 1.1 GHz the range top reads +78.7 ps
-       in the flow
+     - open at 1.0 GHz (+48.3 ps, pending row kept); at 1.1 GHz the range
+       top signs off at +78.7 ps. Input hold cells fell to 0 or 1 on the
+       budgeted inputs but rose on ``bc_key`` and ``bc_value`` (range lane
+       1,209 against 802)
    * - GR-4
      - Release 1.2's run lost the base top's sign-off to memory while another
        sign-off shared the machine.
@@ -378,7 +381,9 @@ yet, or has not passed, is marked open.
        beside it.
      - ``make check-faults-quick`` (a second run that would not fit waits and
        times out); the release run (run record 1.1 GHz grade)
-     - the gate holds back a run that does not fit; peaks in the run record
+     - passes: the release run's lanes peaked at 15.9 and 16.4 GB and its
+       tops at 22.9 and 22.6 GB, now reserved, so two tops run one after
+       the other
    * - RR-1
      - A walking kind 3 beat waits for the lane enable, which waits for the
        walk to end, so every walk hangs the engine.

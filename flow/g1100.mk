@@ -107,7 +107,7 @@ power-sum-g1100:
 # hand-off of the grade beside the 1.0 GHz grade's, with the same views and sign-off reports
 handoff-g1100: g1100
 	+@$(g1100_make) HANDOFF_LANE_RUN=wfe_lane_g1100-base HANDOFF_TOP_RUN=wfe_top_g1100-base \
-	  HANDOFF_LANE_RANGE_RUN=wfe_lane_g1100-range HANDOFF_TOP_RANGE_RUN=wfe_top_g1100-range handoff
+	  HANDOFF_LANE_RANGE_RUN=wfe_lane_g1100-range HANDOFF_TOP_RANGE_RUN=wfe_top_g1100-range handoff-signoff handoff-range
 
 pictures-g1100: g1100
 	+@$(g1100_make) picture-lane picture-top congestion-top

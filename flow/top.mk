@@ -277,8 +277,6 @@ handoff-top: $(TOP_BUILD)/final.gds
 	  TOP_VIEW_LANE_LIB=$(LANE_BUILD)/wfe_lane_ff.lib $(PNR) flow/top/handoff.tcl)
 	cd $(TOP_HANDOFF) && sha256sum wfe_top* > SHA256SUMS
 
-# both levels' hand-off views under build/handoff
-handoff: signoff-lane-views handoff-top
 
 # picture of the routed top for the documents; doc/figures/top.png is generated here
 TOP_PICTURE = doc/figures/top.png

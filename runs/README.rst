@@ -332,6 +332,16 @@ as the layout reports it (cells, taps and macros over the core).
      - 0
      - not run
      - 50.30% and 54.74%
+   * - `grade_1100`_ (release 1.3, the 1.1 GHz grade's whole sign-off in a fresh clone)
+     - 792ec2a
+     - both revisions, 1.1 GHz
+     - clean whole sign-off: all four PASS; 1.0 GHz layouts equal to release 1.2's
+     - +8.9, +64.0, +25.3, +78.7
+     - 0
+     - +10.9, +8.7, +1.7, +9.5
+     - 0
+     - 0
+     - 50.30% and 54.74%
 
 .. _lane_deque_depth: lane_deque_depth.rst
 .. _lane_outline: lane_outline.rst

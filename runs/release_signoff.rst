@@ -233,3 +233,15 @@ moving-sum error check stuck at 1 for every function, and the held-beat state of
 open, which fails only where a stream ends on a peer group that an empty last beat closes. A
 third test, running sums that pass 2^64 every few rows under walks of four rows a beat, was
 added for the walk's sum address and does not kill it.
+
+Release 1.3
+===========
+
+Release 1.3 adds the 1.1 GHz grade; its run is recorded in the run record 1.1 GHz grade (section Release 1.3
+run). ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder, finished at 792ec2a
+in the same clone after two stops that the record explains, rebuilt the 1.0 GHz grade's four layouts and found
+them equal to release 1.2's (24 of 24 files), and gave SIGNOFF PASS for ``wfe_lane_g1100-base``,
+``wfe_lane_g1100-range``, ``wfe_top_g1100-base`` and ``wfe_top_g1100-range``, with every own check of both
+revisions passing. The 1.0 GHz grade was not signed off again: its build inputs are release 1.2's, so release
+1.2's verdicts above stand for it, with its pending row.
+

@@ -30,6 +30,37 @@ wfe_lane-range,setup_slack_ns,0.097459
 wfe_lane-range,synth_cells,31233
 wfe_lane-range,timed_endpoints,31186
 wfe_lane-range,wire_length_um,304394
+wfe_lane_g1100-base,bench_beats_per_cycle,1
+wfe_lane_g1100-base,bench_cycles,2368
+wfe_lane_g1100-base,bench_latency_cycles,11
+wfe_lane_g1100-base,cell_area_um2,5229.67
+wfe_lane_g1100-base,core_area_um2,15020.7
+wfe_lane_g1100-base,die_area_um2,15288.2
+wfe_lane_g1100-base,excepted_endpoints,0
+wfe_lane_g1100-base,exceptions,2
+wfe_lane_g1100-base,hold_slack_ns,0.010938
+wfe_lane_g1100-base,period_ns,0.909
+wfe_lane_g1100-base,power_mw,28.1599
+wfe_lane_g1100-base,setup_slack_ns,0.008899
+wfe_lane_g1100-base,synth_cells,26219
+wfe_lane_g1100-base,timed_endpoints,31610
+wfe_lane_g1100-base,wire_length_um,249304
+wfe_lane_g1100-range,bench_beats_per_cycle,1
+wfe_lane_g1100-range,bench_cycles,2368
+wfe_lane_g1100-range,bench_latency_cycles,11
+wfe_lane_g1100-range,bench_range_beats_per_cycle,0.339169
+wfe_lane_g1100-range,cell_area_um2,5896.81
+wfe_lane_g1100-range,core_area_um2,15020.7
+wfe_lane_g1100-range,die_area_um2,15288.2
+wfe_lane_g1100-range,excepted_endpoints,0
+wfe_lane_g1100-range,exceptions,2
+wfe_lane_g1100-range,hold_slack_ns,0.00169
+wfe_lane_g1100-range,period_ns,0.909
+wfe_lane_g1100-range,power_mw,29.6496
+wfe_lane_g1100-range,setup_slack_ns,0.025331
+wfe_lane_g1100-range,synth_cells,31759
+wfe_lane_g1100-range,timed_endpoints,31186
+wfe_lane_g1100-range,wire_length_um,310667
 wfe_top-base,bench_beats_per_cycle,1
 wfe_top-base,bench_cycles,2368
 wfe_top-base,bench_latency_cycles,11
@@ -63,3 +94,36 @@ wfe_top-range,setup_slack_ns,0.048325
 wfe_top-range,synth_cells,16800
 wfe_top-range,timed_endpoints,37021
 wfe_top-range,wire_length_um,932815
+wfe_top_g1100-base,bench_beats_per_cycle,1
+wfe_top_g1100-base,bench_cycles,2368
+wfe_top_g1100-base,bench_latency_cycles,11
+wfe_top_g1100-base,cell_area_um2,4606.24
+wfe_top_g1100-base,core_area_um2,86369.4
+wfe_top_g1100-base,die_area_um2,152827
+wfe_top_g1100-base,excepted_endpoints,216
+wfe_top_g1100-base,exceptions,10
+wfe_top_g1100-base,hold_slack_ns,0.008698
+wfe_top_g1100-base,max_delays_ns,0.909
+wfe_top_g1100-base,period_ns,0.909
+wfe_top_g1100-base,power_mw,246.019
+wfe_top_g1100-base,setup_slack_ns,0.063986
+wfe_top_g1100-base,synth_cells,16800
+wfe_top_g1100-base,timed_endpoints,37021
+wfe_top_g1100-base,wire_length_um,946566
+wfe_top_g1100-range,bench_beats_per_cycle,1
+wfe_top_g1100-range,bench_cycles,2368
+wfe_top_g1100-range,bench_latency_cycles,11
+wfe_top_g1100-range,bench_range_beats_per_cycle,0.339169
+wfe_top_g1100-range,cell_area_um2,4599.87
+wfe_top_g1100-range,core_area_um2,86369.4
+wfe_top_g1100-range,die_area_um2,152827
+wfe_top_g1100-range,excepted_endpoints,216
+wfe_top_g1100-range,exceptions,10
+wfe_top_g1100-range,hold_slack_ns,0.009464
+wfe_top_g1100-range,max_delays_ns,0.909
+wfe_top_g1100-range,period_ns,0.909
+wfe_top_g1100-range,power_mw,257.12
+wfe_top_g1100-range,setup_slack_ns,0.078696
+wfe_top_g1100-range,synth_cells,16800
+wfe_top_g1100-range,timed_endpoints,37021
+wfe_top_g1100-range,wire_length_um,934967

@@ -56,7 +56,12 @@ def sum_power(build, grade, level, rev):
         fields = line.split()
         if len(fields) >= 4 and fields[1] == name:
             return f"{float(fields[3]):.1f} mW"
-    sys.exit(f"grade_cost: no sum load power of {name} in {folder}/summary.txt")
+    # a summary that stopped before the tops: the figure from the run's own log
+    config = f"wfe_{level}{'_range' if rev == 'range' else ''}{'_g1100' if grade == 1100 else ''}"
+    match = re.search(r"^figures: power_mw=([\d.]+)", read(f"{folder}/{config}.log"), re.M)
+    if not match:
+        sys.exit(f"grade_cost: no sum load power of {name} in {folder}")
+    return f"{float(match.group(1)):.1f} mW"
 
 
 def groups(build, grade, level, rev):

@@ -59,8 +59,8 @@ def share(value):
 
 runs = {config: json.load(open(f"{build}/{config}/report.json")) for config in configs}
 named = {run["name"]: run for run in runs.values()}
-print(f"{'Configuration':<16}{'Run':<16}{'Workload':>10}{'Sum load':>10}{'Sum load':>10}   Macro clocks, lane 0")
-print(f"{'':<16}{'':<16}{'mW':>10}{'mW':>10}{'ns':>10}   workload, sum load")
+print(f"{'Configuration':<22}{'Run':<22}{'Workload':>10}{'Sum load':>10}{'Sum load':>10}   Macro clocks, lane 0")
+print(f"{'':<22}{'':<22}{'mW':>10}{'mW':>10}{'ns':>10}   workload, sum load")
 for config, run in runs.items():
     power = run["checks"]["power"]
     total = next(item["text"] for item in power["items"] if item["name"] == "total")
@@ -72,7 +72,7 @@ for config, run in runs.items():
     signed_folder = f"build/signoff/{run['name']}"
     signed = json.load(open(f"{signed_folder}/report.json"))
     clocks = f"{share(macro_clocks(signed_folder))}, {share(macro_clocks(f'{build}/{config}'))}"
-    print(f"{config:<16}{run['name']:<16}{signed['figures']['power_mw']:>10.2f}{run['figures']['power_mw']:>10.2f}"
+    print(f"{config:<22}{run['name']:<22}{signed['figures']['power_mw']:>10.2f}{run['figures']['power_mw']:>10.2f}"
           f"{run['figures']['workload_ns']:>10.1f}   {clocks}")
 endef
 export power_sum_summary

@@ -50,6 +50,30 @@ gives release 1.1, then release 1.2; release 1.0's figures are in the run record
 | Spare cells (`make check-spares`) | at least 1% of synthesized cells; a group within 15 um (lane), 25 um (top) | none / 585 in 39 groups, 13.5 um | none / 512 in 35 groups, 23.9 um | none / 585 in 39 groups, 13.4 um | none / 512 in 35 groups, 23.9 um |
 | Sign-off verdict | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS |
 
+### 1.1 GHz grade (release 1.3)
+
+Each cell gives the 1.0 GHz grade (release 1.2's run at 5845731, whose layouts release 1.3's run rebuilt and
+found equal), then the 1.1 GHz grade (release 1.3's run, `make signoff` in a fresh clone finished at 792ec2a;
+`runs/grade_1100.rst`, which also holds the cost table). Limits and goals are the 1.1 GHz grade's.
+
+| Target | Limit | Base lane | Base top | Range lane | Range top |
+|---|---|---|---|---|---|
+| Clock | 1.0 ns / 0.909 ns | 1.0 / 0.909 ns | 1.0 / 0.909 ns | 1.0 / 0.909 ns | 1.0 / 0.909 ns |
+| Throughput and latency, ROWS | 1 beat per cycle, at most 15 cycles | 1.0, 11 / 1.0, 11 | 1.0, 11 / 1.0, 11 | 1.0, 11 / 1.0, 11 | 1.0, 11 / 1.0, 11 |
+| Setup slack at SS, both modes | at least 0 | +94.0 / +8.9 ps | +104.4 / +64.0 ps | +97.5 / +25.3 ps | +48.3 / +78.7 ps |
+| Hold slack at FF, both modes | at least 0 | +8.7 / +10.9 ps | +9.2 / +8.7 ps | +10.9 / +1.7 ps | +9.2 / +9.5 ps |
+| Flat timing, top with eight lanes, func | at least 0 |  | setup +107.0 / +46.2 ps, hold +10.1 / +10.1 ps |  | setup +51.0 / +19.7 ps, hold +10.1 / +10.1 ps |
+| Power, workload run | 1.1 GHz goals: 32, 275, 34, 290 mW | 26.3 / 28.2 mW | 228.7 / 246.0 mW | 27.9 / 29.6 mW | 241.3 / 257.1 mW |
+| Power, every lane kind 1 SUM (`make power-sum-g1100`) | none set | 66.6 / 72.5 mW | 557.2 / 607.8 mW | 68.4 / 74.2 mW | 572.4 / 621.0 mW |
+| Static IR drop, lane and top together | 3% | | 1.49% / 1.80% | | 1.54% / 1.64% |
+| SLVT share | at most 28% of cells | 4.5% / 6.8% | 1.0% / 1.4% | 11.2% / 13.4% | 1.0% / 1.6% |
+| Utilization at the fixed lane outline | 55% | 49.90% / 50.30% |  | 54.50% / 54.74% |  |
+| Hold delay cells | goals: 2,095, 2,277, 2,552, 2,393 | 1,610 / 2,078 | 1,579 / 2,049 | 1,880 / 1,979 | 1,588 / 2,123 |
+| Clock insertion at SS | none set | 218 / 224 ps | 372 / 349 ps | 229 / 228 ps | 372 / 391 ps |
+| Outline, pins, lanes and macros, grid | equal to the 1.0 GHz grade | | same (`make check-floorplan-g1100`, sign-off's frozen check) | same | same |
+| Spare cells, scan chains | as release 1.2, at most 800 flops | pass / pass | pass / pass | pass / pass | pass / pass |
+| Sign-off verdict | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS |
+
 ## Required tools
 
 The sign-off is the installed command `signoff`, which must be on the PATH; only its
@@ -82,9 +106,12 @@ testbench changes are patches in `eco/range/`, applied by make to a copy under `
 
 Release 1.3 adds a 1.1 GHz grade of both revisions at both levels, on the 1.0 GHz grade's outlines, pins,
 lane and macro places and power grid, built from the same RTL (doc/spec.rst, section 1.1 GHz grade;
-`runs/grade_1100.rst`). The 1.0 GHz grade keeps release 1.2's build inputs, and make signoff shows its
-rebuilt layouts equal to release 1.2's, so release 1.2's sign-off stands for it. Sign-off runs reserve
-their measured peak memory before they start (`flow/memory.cfg`).
+`runs/grade_1100.rst`). Its run, `make signoff` in a fresh clone finished at 792ec2a, gives SIGNOFF PASS for
+all four levels of the grade and passes every own check of both revisions. The 1.0 GHz grade keeps release
+1.2's build inputs, and the same run rebuilt its layouts and found them equal to release 1.2's, so release
+1.2's sign-off stands for it, with its open row: the 1.0 GHz range top's setup (+48.3 ps) stays in
+`signoff/pending`. Sign-off runs reserve their measured peak memory before they start (`flow/memory.cfg`).
+The grade's range lane holds hold at FF by only +1.7 ps.
 
 Release 1.2 is the commit that records the clean run of 5845731 in `runs/release_signoff.rst`; its
 build inputs are those of 5845731. That run gives SIGNOFF PASS for the lane and the top of both
