@@ -9,11 +9,8 @@ RANGE_LANE_RTL = $(RANGE_BUILD)/rtl/wfe_pkg.sv \
 # The range levels reuse the base flow's rules in a second make on their own folders. The stage that
 # each starts from is built here, so that make takes it as it is there (-o) and never goes back to
 # a floorplan or a power grid of its own.
-# The range top starts from the base top's final database (eco: the repair may add and size only its own
-# cells) or from the base top's power grid (pdn: it places its own cells on the base floorplan).
-RANGE_TOP_FROM ?= eco
-RANGE_TOP_START = $(if $(filter eco,$(RANGE_TOP_FROM)),eco.odb,pdn.odb)
-RANGE_STARTS = -o $(LANE_RANGE_BUILD)/pdn.odb -o $(TOP_RANGE_BUILD)/$(RANGE_TOP_START) -o $(TOP_BUMP_TABLE)
+# The range top starts from the base top's database after its power grid and places its own cells.
+RANGE_STARTS = -o $(LANE_RANGE_BUILD)/pdn.odb -o $(TOP_RANGE_BUILD)/pdn.odb -o $(TOP_BUMP_TABLE)
 RANGE_LANE_VIEWS = TOP_LANE_LEF=$(LANE_RANGE_BUILD)/wfe_lane.lef TOP_LANE_LIB=$(LANE_RANGE_BUILD)/wfe_lane_ss.lib \
   TOP_LANE_FAST_LIB=$(LANE_RANGE_BUILD)/wfe_lane_ff.lib TOP_LANE_GDS=$(LANE_RANGE_BUILD)/final.gds
 # The range lane may also use the kit's hold buffers (HB1xp67 to HB4xp67 in LVT), which the base lane
@@ -26,10 +23,6 @@ RANGE_LANE_DONT_USE = $(filter-out *xp*_ASAP7*,$(LANE_DONT_USE)) A*xp*_ASAP7* HA
 RANGE_LANE_HOLD_CELLS_GOAL ?= 2552
 RANGE_TOP_HOLD_CELLS_GOAL ?= 2393
 
-# The range top's repair may add and size only its own cells, so a margin above what they can reach only spends
-# them; it keeps the margin of 40 ps that covers sign-off's slower reading of the wires to the north lanes.
-RANGE_TOP_ECO_SETUP_MARGIN ?= 40
-
 # The range lane's input registers take the beats through the skid's select, and a branch moved ahead of the
 # mean raised its input pins' setup by about 43 ps in its timing view, more than the frozen top's broadcast to
 # lane 3 has, for 20 hold cells fewer. Its input branch stays where the tree builder puts it.
@@ -41,11 +34,11 @@ RANGE_TOP_HANDOFF ?= build/handoff/top_range
 range_make = $(MAKE) --no-print-directory LANE_BUILD=$(LANE_RANGE_BUILD) LANE_RTL='$$(RANGE_LANE_RTL)' \
   LANE_DONT_USE='$(RANGE_LANE_DONT_USE)' LANE_EARLY_GATES='$(RANGE_LANE_EARLY_GATES)' \
   TOP_BUILD=$(TOP_RANGE_BUILD) $(RANGE_LANE_VIEWS) LANE_HANDOFF=$(RANGE_LANE_HANDOFF) \
-  TOP_HANDOFF=$(RANGE_TOP_HANDOFF) TOP_FINAL_FROM=$(if $(filter eco,$(RANGE_TOP_FROM)),eco,$(TOP_FINAL_FROM)) $(RANGE_STARTS)
+  TOP_HANDOFF=$(RANGE_TOP_HANDOFF) $(RANGE_STARTS)
 
 .PHONY: rtl-range synth-lane-range import-lane-range place-lane-range cts-lane-range route-lane-range \
   final-lane-range views-lane-range check-lane-range equiv-lane-range early-lane-range signoff-lane-range \
-  eco-top-range final-top-range signoff-top-range ci-function-range ci-function-range-lane ci-function-range-top \
+  final-top-range signoff-top-range ci-function-range ci-function-range-lane ci-function-range-top \
   clean-range
 
 # the rules below belong to the first make only; the second one runs the base rules on the range folders
@@ -116,29 +109,10 @@ signoff-lane-range: $(LANE_RANGE_BUILD)/pdn.odb
 	+@$(range_make) final-lane views-lane
 	$(call signoff_gated,wfe_lane_range,-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 
-# Top ECO: the frozen top's final database with the range lanes' views. Its abstract must equal the
-# base lane's, since the top's database holds the base lane's. The base cells are locked while the
-# repair places its cells, and the fill is placed again by the base top's final stage.
-$(TOP_RANGE_BUILD)/eco.stamp: $(RANGE_BASE_TOP)/final.odb views-lane-range FORCE
-	$(call stamp,$(RANGE_BASE_TOP)/final.odb $(RANGE_BASE_TOP)/spares.txt $(RANGE_BASE_LANE)/wfe_lane.lef $(LANE_RANGE_BUILD)/wfe_lane.lef \
-	  $(LANE_RANGE_BUILD)/wfe_lane_ss.lib $(LANE_RANGE_BUILD)/wfe_lane_ff.lib flow/range/top_eco.tcl flow/top/lane_hold.tcl flow/top/views.tcl \
-	  flow/top/reports.tcl $(TOP_SDC) $(TOP_LAYOUT_STEPS),TOP_SLOW_LIBS TOP_FAST_LIBS TOP_DONT_USE PLATFORM_DIR \
-	  TOP_ROUTE_THREADS RANGE_TOP_ECO_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN)
-
-$(TOP_RANGE_BUILD)/eco.odb: $(TOP_RANGE_BUILD)/eco.stamp
-	@cmp $(RANGE_BASE_LANE)/wfe_lane.lef $(LANE_RANGE_BUILD)/wfe_lane.lef || \
-	  { echo "eco_top_range: the range lane's abstract differs from the base lane's"; exit 1; }
-	$(call range_run,$(TOP_RANGE_BUILD),eco_top_range,TOP_BUILD=$(TOP_RANGE_BUILD) \
-	  TOP_ECO_SETUP_MARGIN=$(RANGE_TOP_ECO_SETUP_MARGIN) \
-	  RANGE_BASE_DB=$(RANGE_BASE_TOP)/final.odb $(RANGE_LANE_VIEWS) $(PNR) flow/range/top_eco.tcl)
-	cp $(RANGE_BASE_TOP)/spares.txt $(TOP_RANGE_BUILD)/spares.txt
-	@head -4 $(TOP_RANGE_BUILD)/eco_summary.txt
-
-eco-top-range: $(TOP_RANGE_BUILD)/eco.odb
-
-# The other start: the base top's database after its power grid, which holds the top's netlist, outline,
+# The range top starts from the base top's database after its power grid, which holds the top's netlist, outline,
 # lanes, pins and grid and no placed standard cell. The range top's own placement, tree, repair and routing
-# follow by the base rules, with the range lanes' views.
+# follow by the base rules, with the range lanes' views. Its spare groups are placed by the base top's rule: the
+# strip and channel groups at the same points, the dense groups at the centres of the range top's own logic.
 $(TOP_RANGE_BUILD)/start.stamp: $(RANGE_BASE_TOP)/pdn.odb FORCE
 	$(call stamp,$(RANGE_BASE_TOP)/pdn.odb,)
 
@@ -146,7 +120,7 @@ $(TOP_RANGE_BUILD)/pdn.odb: $(TOP_RANGE_BUILD)/start.stamp
 	cp $(RANGE_BASE_TOP)/pdn.odb $@
 
 # fill, final database, extraction, drop and GDS, by the base rules and scripts
-final-top-range: $(TOP_RANGE_BUILD)/$(RANGE_TOP_START)
+final-top-range: $(TOP_RANGE_BUILD)/pdn.odb
 	+@$(range_make) final-top gds-top
 
 signoff-top-range: final-top-range

@@ -46,24 +46,50 @@ signoff-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/wfe_lane_ss.lib
 signoff-top: $(TOP_BUILD)/final.gds
 	$(call signoff_gated,wfe_top,-D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 
-# The 1.0 GHz grade is signed off by signoff-g1000 only where its build inputs change. Otherwise its release
-# 1.2 sign-off stands: make signoff builds its layouts again, for the 1.1 GHz grade's comparisons, shows them
-# equal to release 1.2's (runs/release12_layouts.sha256), and signs off the 1.1 GHz grade.
+# The 1.0 GHz grade's base lane, base top and range lane keep release 1.2's build inputs, so their release 1.2
+# sign-off stands: make signoff builds them again, shows them equal to release 1.2's by checksum
+# (runs/release12_layouts.sha256), and signs off the range top, which places its own cells since release 1.4,
+# with the range lane's run beside it for the check of levels and the drop of both together. Then the 1.1 GHz
+# grade is signed off whole.
 G1000_LAYOUTS = final-lane views-lane final-top gds-top final-lane-range views-lane-range final-top-range
+G1000_RELEASED = build/lane build/lane_range build/top
 
-.PHONY: layouts-g1000 check-layouts-g1000 signoff-g1000
+.PHONY: layouts-g1000 check-layouts-g1000 signoff-g1000 signoff-g1000-range-top own-checks-g1000-range-top
 
 layouts-g1000:
 	$(MAKE) --no-print-directory $(G1000_LAYOUTS)
 
 check-layouts-g1000:
-	$(call own_judge,build/g1000/layouts.txt,python3 scripts/layout_hashes.py check runs/release12_layouts.sha256)
+	$(call own_judge,build/g1000/layouts.txt,python3 scripts/layout_hashes.py check runs/release12_layouts.sha256 \
+	  $(G1000_RELEASED))
 
+# the range top's own checks: flat timing with its eight lanes, hold cells, SLVT share, drop of lane and top
+# together, scan and reset of the range revision, spares and floorplan
+own-checks-g1000-range-top:
+	@status=0; \
+	  $(MAKE) --no-print-directory own-checks-range || status=1; \
+	  $(MAKE) --no-print-directory check-spares-range || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan-range || status=1; \
+	  exit $$status
+
+signoff-g1000-range-top:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-run-wfe_lane_range || status=1; \
+	  $(MAKE) --no-print-directory signoff-run-wfe_top_range || status=1; \
+	  $(MAKE) --no-print-directory own-checks-g1000-range-top || status=1; \
+	  exit $$status
+
+# The layouts of both grades are built first, since no make may run beside another on the same stages. The
+# sign-off runs then wait on each other only for memory and for a top's lanes.
 signoff:
 	@status=0; \
 	  $(MAKE) --no-print-directory layouts-g1000 || status=1; \
 	  $(MAKE) --no-print-directory check-layouts-g1000 || status=1; \
-	  $(MAKE) --no-print-directory signoff-g1100 || status=1; \
+	  $(MAKE) --no-print-directory g1100 || status=1; \
+	  $(MAKE) -k -j 2 signoff-run-wfe_lane_g1100 signoff-run-wfe_lane_range_g1100 || status=1; \
+	  $(MAKE) -k -j 2 signoff-g1000-range-top signoff-run-wfe_top_g1100 || status=1; \
+	  $(MAKE) --no-print-directory signoff-run-wfe_top_range_g1100 || status=1; \
+	  $(MAKE) --no-print-directory own-checks-g1100 || status=1; \
 	  exit $$status
 
 # Every level of both revisions of the 1.0 GHz grade and the project's own checks run, so that one pass shows

@@ -35,13 +35,12 @@ check-spares:
 	@status=0; for level in lane top; do $(MAKE) --no-print-directory check-spares-$$level || status=1; done; \
 	  exit $$status
 
-# The range top is an ECO of the base top's final database, so its cells and chains are those of the base
-# top's netlist and chain report.
+# The range top places its own cells, spares and chains from the base top's netlist.
 check-spares-range:
 	@status=0; for level in lane top; do $(MAKE) --no-print-directory check-spares-$$level \
 	  SPARES_LANE_BUILD=$(LANE_RANGE_BUILD) SPARES_TOP_BUILD=$(TOP_RANGE_BUILD) SPARES_TOP_SYNTH=$(TOP_BUILD)/synth.v \
-	  SPARES_TOP_CHAINS=$(TOP_BUILD)/scan_chains.txt SPARES_TOP_LANE_LEF=$(LANE_RANGE_BUILD)/wfe_lane.lef \
-	  SPARES_REPORTS=$(CHECKS_BUILD)/spares_range || status=1; done; exit $$status
+	  SPARES_TOP_LANE_LEF=$(LANE_RANGE_BUILD)/wfe_lane.lef SPARES_REPORTS=$(CHECKS_BUILD)/spares_range || status=1; \
+	  done; exit $$status
 
 # metal-only change: ECO_FROM is the released level's folder, ECO_TO the change's
 ECO_LAYERS ?= $(PLATFORM_DIR)/KLayout/asap7.lyp $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -98,8 +97,14 @@ check-faults-quick:
 	  > $(CHECKS_BUILD)/faults/quick/eco_pin_moved.lef
 	$(call own_fault,eco_pin_moved_small,abstract-pins,python3 scripts/lef_compare.py \
 	  $(CHECKS_CASES)/eco_lane_abstract.lef $(CHECKS_BUILD)/faults/quick/eco_pin_moved.lef)
+	@sed -f $(CHECKS_CASES)/eco_lane_moved.sed $(CHECKS_CASES)/eco_top_small.def \
+	  > $(CHECKS_BUILD)/faults/quick/eco_lane_moved.def
+	$(call own_fault,eco_lane_moved_small,base-components,\
+	  $(call eco_base,$(CHECKS_CASES)/eco_top_small.def,$(CHECKS_BUILD)/faults/quick/eco_lane_moved.def))
 	$(call own_fault,layout_hashes_changed,tests/cases/own_checks/spares_lane.def,\
 	  python3 scripts/layout_hashes.py check $(CHECKS_CASES)/layout_hashes_changed.sha256)
+	$(call own_fault,layout_hashes_folder_empty,tests/cases/none/,\
+	  python3 scripts/layout_hashes.py check $(CHECKS_CASES)/layout_hashes_changed.sha256 tests/cases/none)
 	@mkdir -p $(CHECKS_BUILD)/faults/quick/memory
 	@python3 scripts/memory.py reserve first 8 $$$$ --total 16 --folder $(CHECKS_BUILD)/faults/quick/memory && \
 	  if python3 scripts/memory.py reserve second 8 $$$$ --total 16 --timeout 0 \

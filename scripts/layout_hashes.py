@@ -2,7 +2,10 @@
 """Checksums of a grade's layouts, to show that a rebuild is the released layout.
 
   layout_hashes.py write TABLE FILE...   writes the checksums of FILEs to TABLE
-  layout_hashes.py check TABLE           recomputes each file of TABLE and fails on any difference or missing file
+  layout_hashes.py check TABLE [FOLDER...]
+                                         recomputes each file of TABLE and fails on any difference or missing file;
+                                         with FOLDERs, only the files in them, each FOLDER holding at least one, and
+                                         the others are listed as not checked
 
 A GDS file carries the time it was written in its library and structure headers (records BGNLIB and BGNSTR), so
 its checksum is taken with those dates set to zero; every other file is taken byte for byte.
@@ -52,11 +55,20 @@ def main():
             for path in sys.argv[3:]:
                 handle.write(f"{digest(path)}  {path}\n")
         return
-    failed, count = 0, 0
+    folders = [folder.rstrip("/") + "/" for folder in sys.argv[3:]]
+    failed, count, left = 0, 0, 0
+    held = {folder: 0 for folder in folders}
     for line in open(table):
         if line.startswith("#") or not line.strip():
             continue
         expected, path = line.split()
+        if folders:
+            inside = [folder for folder in folders if path.startswith(folder)]
+            if not inside:
+                print(f"NOT CHECKED {path}: its folder is not among those named")
+                left += 1
+                continue
+            held[inside[0]] += 1
         count += 1
         try:
             found = digest(path)
@@ -69,9 +81,13 @@ def main():
             failed += 1
         else:
             print(f"PASS {path}: {found[:12]}")
+    for folder, number in held.items():
+        if not number:
+            print(f"FAIL {folder}: the table lists no file in it")
+            failed += 1
     if not count:
-        sys.exit(f"layout_hashes: {table} lists no file")
-    print(f"layouts: {count - failed} of {count} items pass")
+        sys.exit(f"layout_hashes: {table} lists no file" + (" in the folders named" if folders else ""))
+    print(f"layouts: {count - failed} of {count} items pass" + (f", {left} not checked" if left else ""))
     sys.exit(1 if failed else 0)
 
 
