@@ -50,7 +50,30 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpo
   dict set ends [get_full_name $end] [list $end [get_property $path slack] $from_port]
 }
 set margin $::env(LANE_ROUTED_HOLD_MARGIN)
-set port_margin [expr {$margin + $::env(LANE_PORT_HOLD_ALLOWANCE)}]
+set port_allowance $::env(LANE_PORT_HOLD_ALLOWANCE)
+# An input's hold is read against the reference register of the port budgets, which the constraints chose when
+# this stage read them, from clock wires estimated before routing and with both corners loaded. Sign-off chooses
+# it again in each corner's own session from the routed tree: the register nearest that corner's mean. With
+# LANE_PORT_HOLD_REFERENCE = mean, the ports' pass also takes how far this stage's reference register lies after
+# the fast corner's mean on the extracted tree, so that it pads the ports at least as sign-off reads them.
+if {$::env(LANE_PORT_HOLD_REFERENCE) eq "mean"} {
+  write_sdc $build/route_ports.sdc
+  set text [read [set channel [open $build/route_ports.sdc]]]
+  close $channel
+  if {![regexp {set_input_delay [^\n]*-min [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> reference]} {
+    error "route: the constraints give the inputs' minimum delays no reference pin"
+  }
+  set latencies [dict get [::clock_arrival::sinks clk] fast]
+  set found {}
+  dict for {pin time} $latencies {
+    if {[get_full_name $pin] eq $reference} { set found $time }
+  }
+  if {$found eq ""} { error "route: the reference pin $reference is no register of the clock tree" }
+  set offset [expr {$found - [::clock_arrival::mean $latencies]}]
+  puts [format "route: reference register %s at %.1f ps after the fast mean of the extracted tree" $reference $offset]
+  set port_allowance [expr {$port_allowance + max(0.0, $offset)}]
+}
+set port_margin [expr {$margin + $port_allowance}]
 global_route -start_incremental
 foreach {ports target} [list 0 $margin 1 $port_margin] {
   set short 0
