@@ -35,6 +35,16 @@ $EQUIV_REFERENCE --top "$EQUIV_TOP" "${reference_options[@]}" --threads "$EQUIV_
 cp "$EQUIV_NETLIST" "$work/in/netlist.v"
 cp -r "$EQUIV_STAGES" "$work/in/stages"
 
+# The stages name the black boxes without declaring them, and eqcheck leaves out a ladder whose stages it
+# cannot read, so each stage gets the boxes' ports behind its first line.
+if [ -n "${EQUIV_BLACKBOXES:-}" ]; then
+  for stage in $(awk '$1 == "stage" { print $3 }' "$work/in/stages/ladder.txt"); do
+    { head -1 "$work/in/stages/$stage"; grep -v '^/\*' "$work/in/ref.v.boxes"; tail -n +2 "$work/in/stages/$stage"; } \
+      > "$work/in/stages/$stage.boxes"
+    mv "$work/in/stages/$stage.boxes" "$work/in/stages/$stage"
+  done
+fi
+
 # an x of the RTL may take any value where the reference holds one
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found"; then
@@ -59,6 +69,7 @@ done
   echo "coarse_cells: true"
   echo "clock: $(quote_list $EQUIV_CLOCKS)"
   [ -z "$constants" ] || echo "constants: {$constants}"
+  [ -z "${EQUIV_CLOCK_RULE:-}" ] || echo "control_rule: $EQUIV_CLOCK_RULE"
   [ -z "${EQUIV_IGNORED:-}" ] || echo "ignored_cells: $(quote_list $EQUIV_IGNORED)"
   echo "hints: ['in/stages']"
   echo "threads: $EQUIV_THREADS"
