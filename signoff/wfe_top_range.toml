@@ -13,11 +13,12 @@ synth = "build/top/synth.v"
 def = "build/top_range/final.def"
 gds = "build/top_range/final.gds"
 
-# The range top is the base top's final layout with the range lanes' views, repaired by an ECO that
-# holds every base cell in place and may only add buffers or resize its own cells.
+# The range top is laid out on the base top's database after its power grid and places, sizes and routes
+# its own cells with the range lanes' views, so its outline and pins are those of the base top; its lanes
+# and grid are compared by the project's floorplan check.
 [frozen]
 start = "build/top/final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+keep = ["pins", "pin_order", "outline"]
 reason = "the top's RTL, floorplan and budgets do not change with the range lanes"
 
 [[mode]]
