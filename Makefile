@@ -227,5 +227,7 @@ clean-lane:
 -include scripts/eco.mk
 include flow/range.mk
 include flow/trial.mk
+include flow/trial_top.mk
 include flow/metal_eco.mk
+include flow/top_equiv.mk
 include flow/g1100.mk

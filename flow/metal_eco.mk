@@ -1,12 +1,19 @@
-# metal-only change of a final lane: a gate-level edit on the spare cells of a released lane's database
+# metal-only change of a final lane or top: a gate-level edit on the spare cells of a released database
+ECO_LEVEL ?= lane
+ifeq ($(ECO_LEVEL),top)
+ECO_FROM ?= $(TOP_BUILD)
+ECO_EDIT ?= eco/trial_top/edit.txt
+ECO_TO ?= build/trial_top/top
+else
 ECO_FROM ?= $(LANE_RANGE_BUILD)
 ECO_EDIT ?= eco/trial/edit.txt
 ECO_TO ?= build/trial/lane
+endif
 
 .PHONY: metal-eco trial-eco trial-equiv trial-flat-timing trial-checks trial-signoff trial
 
 # the rules below belong to the make that runs the change, not to the one that builds its views
-ifneq ($(LANE_BUILD),$(ECO_TO))
+ifneq ($(ECO_TO),$(if $(filter top,$(ECO_LEVEL)),$(TOP_BUILD),$(LANE_BUILD)))
 
 # $(call eco_run,STAGE,COMMAND) logs the stage and its run time into the change's folder
 define eco_run
@@ -16,9 +23,29 @@ define eco_run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(ECO_TO)/$(1).time
 endef
 
+ECO_STEPS = flow/eco/change.tcl flow/eco/report.tcl flow/spares.tcl
+
+ifeq ($(ECO_LEVEL),top)
+$(ECO_TO)/eco.stamp: $(ECO_FROM)/final.def FORCE
+	$(call stamp,$(ECO_FROM)/final.odb $(ECO_FROM)/final.spef $(ECO_FROM)/spares.txt $(ECO_EDIT) flow/top/metal_eco.tcl \
+	  $(ECO_STEPS) flow/top/lane_hold.tcl $(TOP_COMMON),TOP_SLOW_LIBS TOP_FAST_LIBS TOP_LANE_FAST_LIB TOP_DONT_USE \
+	  PLATFORM_DIR TOP_ROUTE_THREADS)
+
+$(ECO_TO)/final.def: $(ECO_TO)/eco.stamp
+	$(call eco_run,metal_eco,TOP_BUILD=$(ECO_TO) ECO_FROM=$(ECO_FROM) ECO_EDIT=$(ECO_EDIT) $(PNR) flow/top/metal_eco.tcl)
+	@cat $(ECO_TO)/eco_report.txt
+
+# GDS and hand-off views of the changed top, by the top's rules
+metal-eco: $(ECO_TO)/final.def
+	+@$(MAKE) --no-print-directory TOP_BUILD=$(ECO_TO) TOP_HANDOFF=$(ECO_TO)/views -o $(ECO_TO)/final.def \
+	  -o $(ECO_TO)/final.stamp -o $(TOP_BUMP_TABLE) $(ECO_TO)/final.gds handoff-top
+	python3 scripts/eco_wires.py $(ECO_FROM)/final.def $(ECO_TO)/final.def $(ECO_TO)/eco_nets.txt \
+	  > $(ECO_TO)/eco_wires.txt
+	@cat $(ECO_TO)/eco_wires.txt
+else
 $(ECO_TO)/eco.stamp: $(ECO_FROM)/final.def FORCE
 	$(call stamp,$(ECO_FROM)/final.odb $(ECO_FROM)/final.spef $(ECO_FROM)/spares.txt $(ECO_EDIT) flow/metal_eco.tcl \
-	  flow/spares.tcl $(LANE_COMMON) $(LANE_LAYOUT_STEPS),$(LANE_KIT) $(LANE_ROUTE))
+	  $(ECO_STEPS) $(LANE_COMMON) $(LANE_LAYOUT_STEPS),$(LANE_KIT) $(LANE_ROUTE))
 
 $(ECO_TO)/final.def: $(ECO_TO)/eco.stamp
 	$(call eco_run,metal_eco,LANE_BUILD=$(ECO_TO) ECO_FROM=$(ECO_FROM) ECO_EDIT=$(ECO_EDIT) $(PNR) flow/metal_eco.tcl)
@@ -31,6 +58,7 @@ metal-eco: $(ECO_TO)/final.def
 	python3 scripts/eco_wires.py $(ECO_FROM)/final.def $(ECO_TO)/final.def $(ECO_TO)/eco_nets.txt \
 	  > $(ECO_TO)/eco_wires.txt
 	@cat $(ECO_TO)/eco_wires.txt
+endif
 
 # trial change on the range revision's final lane
 trial-eco: $(RANGE_BUILD)/patched.txt

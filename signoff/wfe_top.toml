@@ -7,11 +7,13 @@ rev = "base"
 power_run = "test=workload"
 # the lane run whose power every lane copy counts with
 lane_report = "build/signoff/wfe_lane-$rev/report.json"
+# the folder of the final layout, which a metal-only change gives as its own
+layout = "build/top"
 
 [files]
 synth = "build/top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -7,11 +7,13 @@ rev = "base"
 power_run = "test=workload +period_ns=0.909"
 # the lane run whose power every lane copy counts with
 lane_report = "build/signoff/wfe_lane_g1100-$rev/report.json"
+# the folder of the final layout, which a metal-only change gives as its own
+layout = "build/top_g1100"
 
 [files]
 synth = "build/top_g1100/synth.v"
-def = "build/top_g1100/final.def"
-gds = "build/top_g1100/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # The grade keeps the 1.0 GHz grade's outline and pins; its own checks compare the lanes' places and the grid.
 [frozen]
