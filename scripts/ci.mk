@@ -149,9 +149,11 @@ handoff-range: final-top-range
 	$(call handoff_signoff,$(RANGE_LANE_HANDOFF),$(LANE_RANGE_BUILD),$(HANDOFF_LANE_RANGE_RUN),wfe_lane)
 	$(call handoff_signoff,$(RANGE_TOP_HANDOFF),$(TOP_RANGE_BUILD),$(HANDOFF_TOP_RANGE_RUN),wfe_top)
 
-# The 1.0 GHz grade's hand-off needs its sign-off reports, which only signoff-g1000 writes; where its release 1.2
-# sign-off stands, release 1.2's hand-off does too, and make handoff writes the 1.1 GHz grade's four folders.
+# The 1.0 GHz grade's whole hand-off needs every level's sign-off reports, which only signoff-g1000 writes. Where
+# release 1.2's sign-off stands, its hand-off does too, so make handoff writes the 1.1 GHz grade's four folders and
+# the 1.0 GHz range revision's two, whose top is new and whose reports make signoff writes.
 .PHONY: handoff-g1000
 handoff-g1000: handoff-signoff handoff-range
 
 handoff: handoff-g1100
+	$(MAKE) --no-print-directory handoff-range
