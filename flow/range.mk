@@ -38,7 +38,7 @@ range_make = $(MAKE) --no-print-directory LANE_BUILD=$(LANE_RANGE_BUILD) LANE_RT
 
 .PHONY: rtl-range synth-lane-range import-lane-range place-lane-range cts-lane-range route-lane-range \
   final-lane-range views-lane-range check-lane-range equiv-lane-range early-lane-range signoff-lane-range \
-  final-top-range signoff-top-range ci-function-range ci-function-range-lane ci-function-range-top \
+  final-top-range picture-top-range signoff-top-range ci-function-range ci-function-range-lane ci-function-range-top \
   clean-range
 
 # the rules below belong to the first make only; the second one runs the base rules on the range folders
@@ -122,6 +122,12 @@ $(TOP_RANGE_BUILD)/pdn.odb: $(TOP_RANGE_BUILD)/start.stamp
 # fill, final database, extraction, drop and GDS, by the base rules and scripts
 final-top-range: $(TOP_RANGE_BUILD)/pdn.odb
 	+@$(range_make) final-top gds-top
+
+# picture of the range top with its cells by kind, drawn as the lane's; doc/figures/top_range.png is generated here
+picture-top-range: final-top-range
+	LANE_PICTURE_DB=$(TOP_RANGE_BUILD)/final.odb LANE_PICTURE_BOXES=$(TOP_RANGE_BUILD)/picture_boxes.txt \
+	  $(PNR) flow/lane/picture.tcl > $(TOP_RANGE_BUILD)/picture.log 2>&1
+	python3 flow/lane/picture.py $(TOP_RANGE_BUILD)/picture_boxes.txt doc/figures/top_range.png --scale 2
 
 signoff-top-range: final-top-range
 	$(call signoff_gated,wfe_top_range,-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))

@@ -125,10 +125,25 @@ trial-top-faults:
 	  $(call eco_base,$(TOP_BUILD)/final.def,$(TRIAL_TOP_BUILD)/g1000/faults/eco_lane_moved.def))
 	$(call own_fault,equiv_top_released_rtl,not-equivalent,$(MAKE) --no-print-directory equiv-top-final \
 	  EQUIV_TOP_FROM=$(TRIAL_TOP_BUILD)/g1000 EQUIV_TOP_OUT=$(TRIAL_TOP_BUILD)/g1000/faults/equiv \
-	  || echo "FAIL not-equivalent: $$(sed -n 's/.*Verdict: //p' $(TRIAL_TOP_BUILD)/g1000/faults/equiv/equiv/run.txt)")
+	  || { echo "FAIL not-equivalent: $$(sed -n 's/.*Verdict: //p' $(TRIAL_TOP_BUILD)/g1000/faults/equiv/equiv/run.txt)"; \
+	  false; })
 	@sed -f $(OWN_CASES)/flat_timing_500ps.sed $(TOP_SDC) > $(TRIAL_TOP_BUILD)/g1000/faults/wfe_top_500ps.sdc
 	$(call own_fault,flat_timing_top_500ps,func-ss-setup,$(MAKE) --no-print-directory -o $(LANE_BUILD)/final.v \
 	  -o $(LANE_BUILD)/final.spef -o $(TRIAL_TOP_BUILD)/g1000/final.v -o $(TRIAL_TOP_BUILD)/g1000/final.spef \
 	  check-flat-timing OWN_BUILD=$(TRIAL_TOP_BUILD)/g1000/faults/own TOP_SDC=$(TRIAL_TOP_BUILD)/g1000/faults/wfe_top_500ps.sdc \
 	  FLAT_TOP_NETLIST=$(TRIAL_TOP_BUILD)/g1000/final.v FLAT_TOP_SPEF=$(TRIAL_TOP_BUILD)/g1000/final.spef \
 	  FLAT_TOP_DB=$(TRIAL_TOP_BUILD)/g1000/final.odb)
+
+# picture of the 1.0 GHz trial around the first spare that the edit used; doc/figures/trial_top_eco.png is
+# generated here
+TRIAL_TOP_PICTURE = doc/figures/trial_top_eco.png
+
+$(TRIAL_TOP_PICTURE): $(TRIAL_TOP_BUILD)/g1000/final.def flow/top/eco_picture.tcl flow/lane/picture.py
+	ECO_PICTURE_DB=$(TRIAL_TOP_BUILD)/g1000/final.odb ECO_PICTURE_SPARES=$(TRIAL_TOP_BUILD)/g1000/spares.txt \
+	  ECO_PICTURE_NETS=$(TRIAL_TOP_BUILD)/g1000/eco_nets.txt ECO_PICTURE_MARGIN=6 \
+	  ECO_PICTURE_BOXES=$(TRIAL_TOP_BUILD)/g1000/picture_boxes.txt $(PNR) flow/top/eco_picture.tcl \
+	  > $(TRIAL_TOP_BUILD)/g1000/picture.log 2>&1
+	python3 flow/lane/picture.py $(TRIAL_TOP_BUILD)/g1000/picture_boxes.txt $@ --scale 20
+
+.PHONY: picture-trial-top
+picture-trial-top: $(TRIAL_TOP_PICTURE)

@@ -16,8 +16,10 @@ COLOURS = {
     "macro": (120, 190, 90),
     "pin": (150, 0, 120),
     "spare": (0, 160, 160),
+    "used": (230, 0, 130),
+    "wire": (20, 20, 20),
 }
-ORDER = ["strap_M5", "strap_M6", "logic", "flop", "hold", "clock", "spare", "macro", "pin"]
+ORDER = ["strap_M5", "strap_M6", "logic", "flop", "hold", "clock", "spare", "used", "macro", "wire", "pin"]
 
 
 def write_png(path, image):
@@ -69,6 +71,9 @@ def main():
                 middle_x, middle_y = (left + right) // 2, (top + bottom) // 2
                 left, right = min(left, middle_x), max(right, middle_x + 2)
                 top, bottom = min(top, middle_y - 3), max(bottom, middle_y + 3)
+            if kind == "wire":
+                # the changed nets' wires are drawn at least two pixels wide
+                right, bottom = max(right, left + 2), max(bottom, top + 2)
             image[max(top, 0):max(bottom, top + 1), max(left, 0):right] = COLOURS[kind]
         if kind == "macro":
             for bx0, by0, bx1, by1 in boxes[kind]:
