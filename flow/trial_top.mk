@@ -107,9 +107,15 @@ trial-top-checks-g1000 trial-top-checks-g1100: trial-top-checks-%: $(TRIAL_TOP_S
 
 # The grade's top configuration on the changed layout. Its RTL, bench and synthesized netlist are the released
 # ones, so the items that compare the changed netlist with them fail by design and are recorded.
+# Its memory is reserved under a name of its own, beside a release run of the same configuration.
 trial-top-signoff-g1000 trial-top-signoff-g1100: trial-top-signoff-%:
-	$(call signoff_gated,$(trial_top_config_$*),-D layout=$(TRIAL_TOP_BUILD)/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  --out $(TRIAL_TOP_BUILD)/$*/signoff)
+	python3 scripts/memory.py reserve trial_top_$* $(SIGNOFF_GB_$(trial_top_config_$*)) $$$$ \
+	  --folder $(MEMORY_BUILD)/reserved && \
+	  { $(SIGNOFF) run signoff/$(trial_top_config_$*).toml -D layout=$(TRIAL_TOP_BUILD)/$* -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_FLAGS) --out $(TRIAL_TOP_BUILD)/$*/signoff & run=$$!; \
+	    python3 scripts/memory.py watch $$run $(TRIAL_TOP_BUILD)/$*/signoff_memory.txt & watch=$$!; status=0; \
+	    wait $$run || status=$$?; wait $$watch || true; \
+	    python3 scripts/memory.py release trial_top_$* --folder $(MEMORY_BUILD)/reserved; exit $$status; }
 
 trial-top: trial-top-checks-g1000 trial-top-checks-g1100 bench-trial-top
 
