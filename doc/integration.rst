@@ -308,7 +308,11 @@ order, lane places and power grid of both levels, the bump table, the lane
 abstract and the spare-cell scheme; a chip takes the same floorplan for
 either. They differ in their cells, placement, clock trees and routes, and so
 in their GDS, netlists, parasitics and timing views: use each grade's hand-off
-as a whole and never mix a lane of one grade with a top of the other.
+as a whole and never mix a lane of one grade with a top of the other. Since
+release 1.4 the 1.0 GHz range top, like the 1.1 GHz one, has its own cells: a
+chip that took release 1.2's 1.0 GHz range revision keeps its floorplan, pins,
+bump table and lanes, and takes the top's new GDS, netlist, SPEF, timing views
+and spare list.
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +344,8 @@ as a whole and never mix a lane of one grade with a top of the other.
      - ``stall`` 30 ps, ``bc_part_start`` 25 ps, ``bc_row_valid`` and
        ``bc_valid`` 10 ps, ``bc_peer_start`` and ``bc_config`` 5 ps, others 0
    * - Hand-off folders
-     - ``build/handoff/lane``, ``top``, ``lane_range``, ``top_range``
-       (release 1.2's run, make handoff-g1000)
+     - ``build/handoff/lane``, ``top`` (release 1.2's run, make
+       handoff-g1000), ``lane_range``, ``top_range`` (make handoff)
      - ``build/handoff/lane_g1100``, ``top_g1100``, ``lane_range_g1100``,
        ``top_range_g1100`` (make handoff)
 
@@ -369,12 +373,16 @@ the free-running tree, a top's from the nearest gated leaf. An equivalence or
 LVS flow of the integrator's own must take them as cells whose outputs load
 nothing.
 
-A change of the lane is made on its spares alone by ``make metal-eco``
-(specification, section Metal-only ECO). It changes no instance, so the base
-layers and the lane's abstract stay as delivered, and the top takes the changed
-lane's GDS, netlist, SPEF and timing views without a new layout of its own. The
-stage reads the lane's views and settings only, so a change of the top, whose
-spares are in place, still needs the same steps written for the top's views.
+A change of a lane or of the top is made on its spares alone by ``make
+metal-eco`` (specification, section Metal-only ECO). It changes no instance, so
+the base layers stay as delivered. A changed lane keeps its abstract, and the
+top takes the changed lane's GDS, netlist, SPEF and timing views without a new
+layout of its own. A changed top may take its own free spares, move pins of its
+own cells between nets, and route the touched nets on M2 to M7; the lanes'
+instances, GDS and views, the grid on M8 and M9, the pins and every placed cell
+stay as delivered, so the chip receives a new top GDS, netlist, SPEF and timing
+views and nothing else. A metal fix goes to every grade's masks, so the same
+edit is made and checked on each grade's top.
 
 What is not signed off
 ======================

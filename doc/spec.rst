@@ -1009,10 +1009,12 @@ lengths and the scan shift check stay those of the logic.
 Metal-only ECO
 ==============
 
-A late change of a final lane is made on the spare cells alone by the stage
-``make metal-eco``. It takes the released lane's folder (``ECO_FROM``: final
-database, parasitics and spare list), a gate-level edit (``ECO_EDIT``) and a
-folder for the result (``ECO_TO``). The edit realizes a patch of the RTL, and
+A late change of a final lane or top is made on the spare cells alone by the
+stage ``make metal-eco`` (``ECO_LEVEL=top`` for the top). It takes the released
+level's folder (``ECO_FROM``: final database, parasitics and spare list), a
+gate-level edit (``ECO_EDIT``) and a folder for the result (``ECO_TO``). Both
+levels run the same steps; each reads its own views and constraints, those of
+the grade named by the grade's settings. The edit realizes a patch of the RTL, and
 the equivalence check below proves that the two agree. No instance is added,
 removed, moved or resized, so timing after the change can be mended only by the
 edit itself, with spare buffers or hold buffers, and by the routing.
@@ -1026,7 +1028,9 @@ another net. A signal is ``pin:INSTANCE/PIN`` (the net on a pin of a register
 or of a port, because only these names are stable from one layout run to the
 next), ``port:NAME``, ``new:NAME`` (a net of the edit, which may be named
 before the line that drives it, as a flop's loop needs) or ``const0`` and
-``const1`` (the group's tie cells).
+``const1`` (the group's tie cells). An instance may also be named
+``@port:NAME``, the cell that drives that output port, whose name (a port
+buffer's) differs from one layout to the next.
 
 The stage reads the final database with its parasitics, applies the edit, and
 frees every cell that no longer drives a load: its inputs go to the tie-low
@@ -1035,7 +1039,10 @@ takes the present wires as they stand and routes again only the nets whose pins
 changed, first globally and then in detail, and checks the rules. The flow
 inserts no metal fill, so there is none to renew, and the filler cells stay as
 they are. The stage writes the database, DEF, netlist, SDC and SPEF, and the
-lane's rules then stream the GDS and write the abstract and the timing views.
+level's rules then stream the GDS and write the abstract and the timing views
+(at the top, the hand-off views). A change of the top routes on the top's own
+layers, M2 to M7 with pins on M1; the lanes stay obstructions with their
+instances, GDS and views untouched, and the grid on M8 and M9 is not routed.
 Its report gives the spares used by kind, the nets changed with their wire
 and layers, and setup and hold before and after.
 
@@ -1055,6 +1062,15 @@ The change is accepted only when these checks pass:
   top with the changed lane in both modes (``make check-flat-timing`` on the
   changed lane's netlist and parasitics).
 
+A change of the top is accepted by the same base-layer check, flat from the
+top with the lanes' cells inside it (18 layers, the DEF's blockage layer among
+them), by the equivalence of the changed top netlist with the changed RTL with
+the eight lanes as black boxes (``make equiv-top-final``; ``scan_en`` and
+``scan_mode`` held at 0), by flat timing of the changed top with its eight
+lanes in both modes, and by the top's sign-off configuration run on the
+changed layout (``-D layout=ECO_TO``). A metal fix goes to every grade's masks,
+so the same edit is made on each grade's top and each is checked on its own.
+
 The stage was proved with a trial change on the range lane (``eco/trial/``,
 ``make trial``). The trial belongs to neither revision, and no release carries
 it. Its rule concerns the inexact bit of kind 3 COUNT, MIN and MAX rows. Once
@@ -1073,6 +1089,14 @@ stage 8 passed the mark on. Every input of the mark is a register output, so
 the change adds no logic to the paths of stage 7. The trial takes two spare
 flops and 22 spare gates, and its results differ from the range revision's in
 inexact bits alone, from 0 to 1.
+
+The stage was proved at the top with a trial change of the base top
+(``eco/trial_top/``, ``make trial-top``), which also belongs to no revision.
+Each result stream's ``tlast`` is held low while its ``tvalid`` is low, so that
+a stream monitor downstream never sees ``tlast`` without a beat. One spare AO22
+a stream takes the slice's ``tlast`` and the stream's ``tvalid`` and drives the
+``tlast`` output buffer, with its second pair tied low. The change is seen only
+at the pins, between beats, and no register changes.
 
 The range revision awaits approval of its null and overflow rules (integration
 notes, section What is not signed off). A rule of this kind could follow that
@@ -1166,7 +1190,10 @@ while the walk holds it.
 The lane outline, pins, macro placement, power grid, configuration words,
 result beat layout, status bits and scan ports stay identical, as do the top's
 floorplan and budgets. Every pin and status bit that the range revision uses
-already exists in the base revision.
+already exists in the base revision. Each range level is laid out on its base
+level's database after the power grid and places, sizes and routes its own
+cells, the range top with the range lanes' views, in both grades (section
+Grades of the 1.1 GHz grade).
 
 .. list-table::
    :header-rows: 1
@@ -1714,28 +1741,39 @@ Fixes and where they live
   60 ps behind the strip's mean arrival as in the 1.0 GHz grade, and no
   useful skew beyond that is used.
 - The range top. The requirements freeze the top's floorplan and budgets for
-  the range revision; keeping the base top's placement and cells is the
-  project's own choice at 1.0 GHz, which left the range top no sizing freedom
-  on the broadcast repeaters. The 1.1 GHz grade drops that choice: its range
-  top starts from the grade's base top after the power grid (the same netlist,
-  outline, lanes, pins and grid) and places, sizes and routes its own standard
-  cells with the range lanes' views. At 909 ps the frozen repeaters alone
+  the range revision; keeping the base top's placement and cells was the
+  project's own choice in release 1.2, which left the range top no sizing
+  freedom on the broadcast repeaters. The 1.1 GHz grade dropped that choice,
+  and since release 1.4 both grades build the range top one way: from the
+  grade's base top after the power grid (the same netlist, outline, lanes, pins
+  and grid), it places, sizes and routes its own standard cells with the range
+  lanes' views. At 909 ps the frozen repeaters alone
   leave 42.7 ps of setup missing, which no added cell can win back, while the
   floorplan and budgets that the requirements freeze are kept and compared
   (sign-off's frozen pins, pin order and outline; the project's comparison of
   outline, lanes and grid).
-- RTL: unchanged. No group needed an RTL change, so the 1.0 GHz grade was not
-  rebuilt and its release 1.2 sign-off stands (section Grades below).
+- RTL: unchanged. No group needed an RTL change (section Grades below).
+- Lane input hold. The lanes' route stage reads the inputs' hold against the
+  reference register that the constraints chose at its start, from estimated
+  clock wires, while sign-off chooses the register nearest each corner's mean
+  on the routed tree. In the grade the ports' hold pass adds the offset of its
+  register after the fast mean to its margin (9.6 ps in the range lane, none in
+  the base lane, whose register lies before the mean).
 
 Grades
 ------
 
-The 1.0 GHz grade keeps release 1.2's build inputs: its RTL, constraints,
-scripts, settings and configurations are those of commit 5845731. make
-signoff builds its layouts again, because the 1.1 GHz grade is compared with
-them, and shows each one equal to release 1.2's by checksum
+Both grades build each level the same way, the range top included, and
+differ only in their constraints and settings. The 1.0 GHz grade's base lane,
+base top and range lane keep release 1.2's build inputs: make signoff builds
+them again and shows each one equal to release 1.2's by checksum
 (runs/release12_layouts.sha256; a GDS with its dates set to zero), so release
-1.2's sign-off of the 1.0 GHz grade stands for release 1.3. The 1.1 GHz grade
+1.2's sign-off stands for them. Its range top places its own cells since
+release 1.4, so make signoff signs it off, with the range lane's run beside it
+for the check of levels and the drop of both together. A chip that takes the
+1.0 GHz range revision gets a new top's cells, netlist, parasitics, GDS and
+timing views, on the same floorplan, pins, lanes, grid and bump table; the
+base revision's top and every lane are as in release 1.2. The 1.1 GHz grade
 has its own configurations (``signoff/*_g1100.toml``), constraints, settings
 (``flow/g1100.cfg``) and build folders, and make signoff-g1100 builds and
 signs it off.

@@ -117,7 +117,7 @@ trial-top-signoff-g1000 trial-top-signoff-g1100: trial-top-signoff-%:
 	    wait $$run || status=$$?; wait $$watch || true; \
 	    python3 scripts/memory.py release trial_top_$* --folder $(MEMORY_BUILD)/reserved; exit $$status; }
 
-trial-top: trial-top-checks-g1000 trial-top-checks-g1100 bench-trial-top
+trial-top: trial-top-eco-g1000 trial-top-eco-g1100 trial-top-checks-g1000 trial-top-checks-g1100 bench-trial-top
 
 # Each check of a changed top on a bad input: lane 3 moved in the changed DEF, the changed netlist against the
 # released RTL, and flat timing of the changed top at 500 ps.
