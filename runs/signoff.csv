@@ -81,19 +81,19 @@ wfe_top-range,bench_beats_per_cycle,1
 wfe_top-range,bench_cycles,2368
 wfe_top-range,bench_latency_cycles,11
 wfe_top-range,bench_range_beats_per_cycle,0.339169
-wfe_top-range,cell_area_um2,4552.31
+wfe_top-range,cell_area_um2,4589.99
 wfe_top-range,core_area_um2,86369.4
 wfe_top-range,die_area_um2,152827
 wfe_top-range,excepted_endpoints,216
 wfe_top-range,exceptions,10
-wfe_top-range,hold_slack_ns,0.009166
+wfe_top-range,hold_slack_ns,0.009524
 wfe_top-range,max_delays_ns,1
 wfe_top-range,period_ns,1
-wfe_top-range,power_mw,241.297
-wfe_top-range,setup_slack_ns,0.048325
+wfe_top-range,power_mw,241.359
+wfe_top-range,setup_slack_ns,0.09312
 wfe_top-range,synth_cells,16800
 wfe_top-range,timed_endpoints,37021
-wfe_top-range,wire_length_um,932815
+wfe_top-range,wire_length_um,936904
 wfe_top_g1100-base,bench_beats_per_cycle,1
 wfe_top_g1100-base,bench_cycles,2368
 wfe_top_g1100-base,bench_latency_cycles,11
