@@ -103,6 +103,8 @@ check-faults-quick:
 	  $(call eco_base,$(CHECKS_CASES)/eco_top_small.def,$(CHECKS_BUILD)/faults/quick/eco_lane_moved.def))
 	$(call own_fault,layout_hashes_changed,tests/cases/own_checks/spares_lane.def,\
 	  python3 scripts/layout_hashes.py check $(CHECKS_CASES)/layout_hashes_changed.sha256)
+	$(call own_judge,$(CHECKS_BUILD)/faults/quick/layout_hashes_partial.txt,\
+	  python3 scripts/layout_hashes.py check $(CHECKS_CASES)/layout_hashes_partial.sha256 tests/cases/own_checks)
 	$(call own_fault,layout_hashes_folder_empty,tests/cases/none/,\
 	  python3 scripts/layout_hashes.py check $(CHECKS_CASES)/layout_hashes_changed.sha256 tests/cases/none)
 	@mkdir -p $(CHECKS_BUILD)/faults/quick/memory

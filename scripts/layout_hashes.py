@@ -87,7 +87,9 @@ def main():
             failed += 1
     if not count:
         sys.exit(f"layout_hashes: {table} lists no file" + (" in the folders named" if folders else ""))
-    print(f"layouts: {count - failed} of {count} items pass" + (f", {left} not checked" if left else ""))
+    if left:
+        print(f"layouts: {left} files of the table not checked")
+    print(f"layouts: {count - failed} of {count} items pass")
     sys.exit(1 if failed else 0)
 
 
