@@ -49,18 +49,18 @@ wfe_lane_g1100-range,bench_beats_per_cycle,1
 wfe_lane_g1100-range,bench_cycles,2368
 wfe_lane_g1100-range,bench_latency_cycles,11
 wfe_lane_g1100-range,bench_range_beats_per_cycle,0.339169
-wfe_lane_g1100-range,cell_area_um2,5896.81
+wfe_lane_g1100-range,cell_area_um2,5908.34
 wfe_lane_g1100-range,core_area_um2,15020.7
 wfe_lane_g1100-range,die_area_um2,15288.2
 wfe_lane_g1100-range,excepted_endpoints,0
 wfe_lane_g1100-range,exceptions,2
-wfe_lane_g1100-range,hold_slack_ns,0.00169
+wfe_lane_g1100-range,hold_slack_ns,0.008737
 wfe_lane_g1100-range,period_ns,0.909
-wfe_lane_g1100-range,power_mw,29.6496
+wfe_lane_g1100-range,power_mw,29.6566
 wfe_lane_g1100-range,setup_slack_ns,0.025331
 wfe_lane_g1100-range,synth_cells,31759
 wfe_lane_g1100-range,timed_endpoints,31186
-wfe_lane_g1100-range,wire_length_um,310667
+wfe_lane_g1100-range,wire_length_um,310821
 wfe_top-base,bench_beats_per_cycle,1
 wfe_top-base,bench_cycles,2368
 wfe_top-base,bench_latency_cycles,11
@@ -114,16 +114,16 @@ wfe_top_g1100-range,bench_beats_per_cycle,1
 wfe_top_g1100-range,bench_cycles,2368
 wfe_top_g1100-range,bench_latency_cycles,11
 wfe_top_g1100-range,bench_range_beats_per_cycle,0.339169
-wfe_top_g1100-range,cell_area_um2,4599.87
+wfe_top_g1100-range,cell_area_um2,4529.32
 wfe_top_g1100-range,core_area_um2,86369.4
 wfe_top_g1100-range,die_area_um2,152827
 wfe_top_g1100-range,excepted_endpoints,216
 wfe_top_g1100-range,exceptions,10
-wfe_top_g1100-range,hold_slack_ns,0.009464
+wfe_top_g1100-range,hold_slack_ns,0.008123
 wfe_top_g1100-range,max_delays_ns,0.909
 wfe_top_g1100-range,period_ns,0.909
-wfe_top_g1100-range,power_mw,257.12
-wfe_top_g1100-range,setup_slack_ns,0.078696
+wfe_top_g1100-range,power_mw,256.956
+wfe_top_g1100-range,setup_slack_ns,0.072061
 wfe_top_g1100-range,synth_cells,16800
 wfe_top_g1100-range,timed_endpoints,37021
-wfe_top_g1100-range,wire_length_um,934967
+wfe_top_g1100-range,wire_length_um,923642
