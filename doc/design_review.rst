@@ -384,6 +384,58 @@ yet, or has not passed, is marked open.
      - passes: the release run's lanes peaked at 15.9 and 16.4 GB and its
        tops at 22.9 and 22.6 GB, now reserved, so two tops run one after
        the other
+   * - GR-5
+     - Release 1.3's 1.1 GHz range lane signs off hold at FF by +1.7 ps
+       (``bc_value[102]`` into ``g_skid[2].entry[102]``), where the flow
+       repairs to 11.5 ps: the route stage reads the inputs against the
+       reference register that the constraints chose from estimated clock
+       wires, 9.6 ps after the fast mean of the routed tree, while sign-off
+       chooses the register nearest each corner's mean.
+     - medium
+     - The ports' hold pass measures its register's offset from the fast mean
+       of the extracted tree and adds it to its margin where positive
+       (``LANE_PORT_HOLD_REFERENCE = mean`` in the 1.1 GHz grade).
+     - The grade's range lane and range top sign-off and flat timing (run
+       record Release 1.4)
+     - passes: hold at FF +8.7 ps in the range lane's sign-off (267 port
+       hold buffers for 55), setup +25.3 ps and 54.81% unchanged in effect;
+       the range top SIGNOFF PASS at +72.1 and +8.1 ps, flat hold +10.1 ps;
+       the base lane and base top unchanged by checksum
+   * - GR-6
+     - The 1.0 GHz range top repairs the frozen base top's final layout and
+       cannot size the broadcast repeaters, so it signs off at +48.3 ps, 14.8
+       ps below release 1.1 (pending row ``range-top-setup``).
+     - medium
+     - Both grades build the range top one way: from the base top after the
+       power grid, placing, sizing and routing its own cells with the range
+       lanes' views (specification, section Grades of the 1.1 GHz grade); the
+       configuration freezes the base top's pins, pin order and outline.
+     - The range top's sign-off, flat timing, hold cells, SLVT share, drop,
+       spares and floorplan comparison in make signoff (run record Release
+       1.4)
+     - passes: +93.1 ps setup and +9.5 ps hold at SS and FF, 241.4 mW,
+       1,681 hold cells, flat +96.3 and +10.3 ps, drop 1.56% together, SLVT
+       1.1%, spares and floorplan equal; the release run failed only its
+       record of release 1.2's slack, and the range top's sign-off again
+       after the record gave SIGNOFF PASS; row ``range-top-setup`` closed
+   * - ER-4
+     - A change of the top after the base layers are committed has no stage:
+       its 512 spare cells a revision cannot be used.
+     - medium
+     - The metal-only stage's steps are shared by both levels, and the top
+       has its own script, checks and a trial change (each result stream's
+       ``tlast`` held low while ``tvalid`` is low) made on the base top of
+       both grades (specification, section Metal-only ECO).
+     - Base layers, equivalence with the trial RTL, flat timing and the top's
+       configuration on each grade's changed top; the trial's bench; each
+       check on a bad input (``make trial-top-faults``, ``make
+       equiv-top-fault``; run record Release 1.4)
+     - passes on both grades: 8 spare AO22, 32 nets, base layers and
+       placement unchanged, equivalent to the trial RTL, flat +107.0 and
+       +22.1 ps setup, +10.1 ps hold; the configurations fail only where the
+       trial changes the netlist (the eight ``tlast`` outputs, equiv and
+       rtl); each check fails on its bad input; at 1.1 GHz the change costs
+       14.7 ps of setup at sign-off (+49.3 ps)
    * - RR-1
      - A walking kind 3 beat waits for the lane enable, which waits for the
        walk to end, so every walk hangs the engine.

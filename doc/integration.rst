@@ -387,11 +387,12 @@ edit is made and checked on each grade's top.
 What is not signed off
 ======================
 
-Both revisions are signed off at both levels in release 1.2 (run record
-Release sign-off). The range revision's lane fills 54.50% of the fixed outline against the 55%
-for which it was sized. Release 1.2's goal of keeping setup at SS within 10 ps of release 1.1
-is missed at the range top, at +48.3 ps against +63.1 ps. The trial change of the metal-only stage
-belongs to neither revision and is not delivered. Timing figures that involve the frame-buffer macros
+Both revisions of both grades are signed off at both levels: the 1.0 GHz base lane, base top and range
+lane in release 1.2, and the 1.0 GHz range top and the whole 1.1 GHz grade in release 1.4 (run record
+Release 1.4). The range revision's lane fills 54.50% (1.0 GHz) and 54.81% (1.1 GHz) of the fixed outline
+against the 55% for which it was sized. The 1.0 GHz range top's setup at SS, +93.1 ps, is 30 ps above
+release 1.1's +63.1 ps, so release 1.2's goal of staying within 10 ps of it is met. The trial changes of the metal-only stage belong to
+neither revision and are not delivered. Timing figures that involve the frame-buffer macros
 rest on their typical-only view with a 10% derate and are estimates, so the
 macros' own characterisation is still to be signed off. The range revision
 awaits approval of its null and overflow rules.

@@ -342,6 +342,46 @@ as the layout reports it (cells, taps and macros over the core).
      - 0
      - 0
      - 50.30% and 54.74%
+   * - `release14`_ (1.1 GHz range lane, port hold against the fast mean)
+     - 4b49d7d
+     - lane, 1.1 GHz range
+     - sign-off
+     - +25.3
+     - 0
+     - +8.7 (+1.7 before)
+     - 0
+     - 0
+     - 54.81%
+   * - `release14`_ (1.0 GHz range top on its own cells; dense spares at the base top's points, dropped)
+     - 9d274cf
+     - top, 1.0 GHz range
+     - final layout
+     - +103.7 (flow)
+     - 0
+     - +10.2 (flow), 2,630 hold cells
+     - 0; 650 M7 shorts for 20 router passes
+     - not run
+     - not measured
+   * - `release14`_ (release 1.4, whole sign-off in a fresh clone)
+     - d40f166
+     - both grades; 1.0 GHz range top, 1.1 GHz all four
+     - whole sign-off: 1.0 GHz range top FAIL on its record alone, the rest PASS; 1.0 GHz layouts equal
+     - +93.1 (1.0 GHz range top); +8.9, +64.0, +25.3, +72.1
+     - 0
+     - +9.5; +10.9, +8.7, +8.7, +8.1
+     - 0
+     - 0
+     - 54.50% and 54.81%
+   * - `release14`_ (top trial change, both grades' base tops)
+     - 497866f
+     - top, 1.0 and 1.1 GHz base
+     - metal-only change and sign-off of the changed layouts
+     - +104.4, +49.3
+     - 0
+     - +9.2, +8.7
+     - 0
+     - 0
+     - not measured
 
 .. _lane_deque_depth: lane_deque_depth.rst
 .. _lane_outline: lane_outline.rst
@@ -361,3 +401,4 @@ as the layout reports it (cells, taps and macros over the core).
 .. _power_area: power_area.rst
 .. _spares_eco: spares_eco.rst
 .. _grade_1100: grade_1100.rst
+.. _release14: release14.rst

@@ -19,6 +19,36 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
+Release 1.4 holds both grades of both revisions at both levels. Its run, `make signoff` in a fresh clone
+with an empty build folder at d40f166 (`runs/release14.rst`, section Release run), signs off the 1.1 GHz
+grade and the 1.0 GHz range top, whose layout is new, and rebuilds the 1.0 GHz base lane, base top and
+range lane and finds them equal to release 1.2's, so release 1.2's run at 5845731 stands for them. Each
+cell gives the 1.0 GHz grade, then the 1.1 GHz grade; the limits are each grade's. The 1.0 GHz base lane's
+and base top's figures are release 1.2's run's, the 1.0 GHz range top's verdict comes from its sign-off run
+again at 055f5a2 on the same layout (below), and every other figure is release 1.4's run's.
+
+| Target | Limit | Base lane | Base top | Range lane | Range top |
+|---|---|---|---|---|---|
+| Clock | 1.0 ns / 0.909 ns | 1.0 / 0.909 ns | 1.0 / 0.909 ns | 1.0 / 0.909 ns | 1.0 / 0.909 ns |
+| Throughput and latency, ROWS | 1 beat per cycle, at most 15 cycles | 1.0, 11 / 1.0, 11 | 1.0, 11 / 1.0, 11 | 1.0, 11 / 1.0, 11 | 1.0, 11 / 1.0, 11 |
+| Setup slack at SS, both modes | at least 0; 1.0 GHz range top at least +53.1 ps | +94.0 / +8.9 ps | +104.4 / +64.0 ps | +97.5 / +25.3 ps | +93.1 / +72.1 ps |
+| Hold slack at FF, both modes | at least 0 | +8.7 / +10.9 ps | +9.2 / +8.7 ps | +10.9 / +8.7 ps | +9.5 / +8.1 ps |
+| Flat timing, top with eight lanes, both modes | at least 0 |  | setup +107.0 / +46.2 ps, hold +10.1 / +10.1 ps |  | setup +96.3 / +19.7 ps, hold +10.3 / +10.1 ps |
+| Power, workload run | goals: 48, 405, 50, 421 mW (1.0 GHz); 32, 275, 34, 290 mW (1.1 GHz) | 26.3 / 28.2 mW | 228.7 / 246.0 mW | 27.9 / 29.7 mW | 241.4 / 257.0 mW |
+| Static IR drop, lane and top together | 3% |  | 1.49% / 1.80% |  | 1.56% / 1.67% |
+| SLVT share (`make check-vt-share`) | at most 28% of cells | 4.5% / 6.8% | 1.0% / 1.4% | 11.2% / 13.4% | 1.1% / 0.9% |
+| Utilization at the fixed lane outline | 55% with the range logic | 49.90% / 50.30% |  | 54.50% / 54.81% |  |
+| Hold delay cells (`make check-hold-cells`) | goals: 2,095, 2,277, 2,552, 2,393 | 1,610 / 2,078 | 1,579 / 2,049 | 1,880 / 2,191 | 1,681 / 1,665 |
+| Spare cells (`make check-spares`) | a group within 15 um (lane), 25 um (top) | 585 in 39 groups, 13.5 um | 512 in 35 groups, 23.9 um | 585 in 39 groups, 13.4 um | 512 in 35 groups, 23.9 um (1.0 GHz) |
+| Scan chains (`make check-scan`) | at most 800 flops | 12 x 564 to 699 | 10 x 645 to 646 | 12 x 532 to 668 | 10 chains, 6,457 flops (1.0 GHz) |
+| Outline, pins, lanes and macros, grid | equal to the base top's | 110.808 x 137.97 um | 478.872 x 319.14 um | same | same (sign-off's frozen check, `make check-floorplan-range`) |
+| Sign-off verdict | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS |
+
+The tables below give the earlier releases' figures; the 1.0 GHz range top's there are release 1.2's
+repair of the frozen base top, which release 1.4 replaces.
+
+### Releases 1.1 and 1.2 (1.0 GHz)
+
 Both revisions are signed off at both levels in releases 1.1 and 1.2, and release 1.2 leaves one
 goal of its own open. The base revision supports ROWS frames and RANGE frames bounded by peers; the
 range revision adds RANGE frames with a value offset and is built as a patch and an ECO on the
@@ -85,18 +115,22 @@ four main tools is kept in `tools/`.
 ## Build and test
 
     make ci              # the test command: functional checks of both revisions' lanes, flows through placement, early checks
-    make signoff         # the 1.0 GHz grade's layouts rebuilt and shown equal to release 1.2's, then the 1.1 GHz grade from
-                         # a clean checkout to GDS with the whole sign-off of both revisions and the own checks
+    make signoff         # from a clean checkout: the 1.0 GHz base lane, base top and range lane rebuilt and shown equal to
+                         # release 1.2's, the 1.0 GHz range top and the whole 1.1 GHz grade signed off with the own checks
     make signoff-g1100   # the 1.1 GHz grade alone; make signoff-g1000 signs off the 1.0 GHz grade again where its inputs change
-    make handoff         # the 1.1 GHz grade's databases, GDS, LEF, Liberty, netlists, SPEF, SDC and sign-off reports of both
-                         # revisions (make handoff-g1000 for the 1.0 GHz grade, after make signoff-g1000)
+    make handoff         # the databases, GDS, LEF, Liberty, netlists, SPEF, SDC and sign-off reports of the 1.1 GHz grade's
+                         # four levels and the 1.0 GHz range revision (make handoff-g1000: the whole 1.0 GHz grade, after
+                         # make signoff-g1000)
     make paths-g1100     # the worst paths of each level of the 1.1 GHz grade, grouped by cause (paths-g1100-before: release 1.2)
     make sim             # every testbench run of the base revision in Verilator
     make sim-range       # the range revision's runs on its patched copy
     make cases           # regenerate the test vectors from the reference model (cases-range for the range revision)
     make check-spares    # spare cells of both levels: count, reach, ties, chains, placement (check-spares-range likewise)
-    make metal-eco       # a metal-only change: ECO_FROM (a final lane), ECO_EDIT (gate-level edit), ECO_TO (result)
+    make metal-eco       # a metal-only change: ECO_FROM (a final lane, or a top with ECO_LEVEL=top), ECO_EDIT (gate-level
+                         # edit), ECO_TO (result)
     make trial           # the trial change of the range lane on its spares, with its checks and testbench runs
+    make trial-top       # the trial change of the top on both grades' base tops, with its checks and testbench runs
+                         # (then trial-top-signoff-g1000 and -g1100, trial-top-faults, equiv-top-fault)
     make power-sum       # sign-off's power check of all four levels with every lane running kind 1 SUM
 
 `build/` holds every result and may be a link to a folder elsewhere. The range revision's RTL and
@@ -104,21 +138,30 @@ testbench changes are patches in `eco/range/`, applied by make to a copy under `
 
 ## Status
 
-Release 1.3 adds a 1.1 GHz grade of both revisions at both levels, on the 1.0 GHz grade's outlines, pins,
-lane and macro places and power grid, built from the same RTL (doc/spec.rst, section 1.1 GHz grade;
-`runs/grade_1100.rst`). Its run, `make signoff` in a fresh clone finished at 792ec2a, gives SIGNOFF PASS for
-all four levels of the grade and passes every own check of both revisions. The 1.0 GHz grade keeps release
-1.2's build inputs, and the same run rebuilt its layouts and found them equal to release 1.2's, so release
-1.2's sign-off stands for it, with its open row: the 1.0 GHz range top's setup (+48.3 ps) stays in
-`signoff/pending`. Sign-off runs reserve their measured peak memory before they start (`flow/memory.cfg`).
-The grade's range lane holds hold at FF by only +1.7 ps.
+Release 1.4 builds the 1.0 GHz grade's range top as the 1.1 GHz grade builds its own: from the base top
+after the power grid, with its own cells placed, sized and routed with the range lanes' views
+(doc/spec.rst, section Grades of the 1.1 GHz grade). It adds a metal-only ECO stage for the top, proved on
+a trial change of both grades' base tops that no release carries (`eco/trial_top/`), and repairs the 1.1
+GHz range lane's input hold as sign-off reads it (`runs/release14.rst`). Its run, `make signoff` in a fresh
+clone with an empty build folder at d40f166, gives SIGNOFF PASS for all four levels of the 1.1 GHz grade and
+for the 1.0 GHz range lane, passes every own check of both grades, and finds the 1.0 GHz base lane, base top
+and range lane equal to release 1.2's by checksum. Two items of that run failed on the project's own data,
+not on a layout: the 1.0 GHz range top's record check, whose recorded setup slack was release 1.2's +48.3 ps
+against the new +93.1 ps, and the checksum check, whose summary line the judge could not read although all
+20 files matched. Both were fixed (055f5a2, 13831f0); the range top's sign-off was run again at 055f5a2 on the same layout and gave SIGNOFF PASS (31 checks, +93.1 ps setup, +9.5 ps hold, 43 minutes),
+and the checksum check again on the run's build (20 of 20). The range top's setup row is closed, and
+`signoff/pending` is empty.
+
+Release 1.3 added the 1.1 GHz grade of both revisions at both levels, on the 1.0 GHz grade's outlines,
+pins, lane and macro places and power grid, from the same RTL (`runs/grade_1100.rst`); its run finished at
+792ec2a. Sign-off runs reserve their measured peak memory before they start (`flow/memory.cfg`).
 
 Release 1.2 is the commit that records the clean run of 5845731 in `runs/release_signoff.rst`; its
 build inputs are those of 5845731. That run gives SIGNOFF PASS for the lane and the top of both
 revisions (the base top's sign-off, killed there for lack of memory, was run again alone on the
 same layout), and the project's own checks pass for both revisions, the spare-cell check and the count
-of hold delay cells among them. One goal of release 1.2 is missed and stands in `signoff/pending`:
-the range top's setup slack at SS, +48.3 ps, is 14.8 ps below release 1.1's, where 10 were allowed.
+of hold delay cells among them. One goal of release 1.2 was missed and stood in `signoff/pending` until release 1.4:
+the range top's setup slack at SS, +48.3 ps, was 14.8 ps below release 1.1's, where 10 were allowed.
 Release 1.1 remains buildable from 21516b7 and release 1.0 from d0e282b.
 
 The RTL of the base revision was frozen at c0a2168 and changed twice after it (doc/spec.rst,
@@ -129,18 +172,25 @@ and abstract are unchanged, its netlist is proved equal to its RTL, and the top 
 while the range lane's sign-off configuration fails its gate-level runs and its equivalence with
 the range RTL exactly where the trial rule changes the inexact bits (`runs/spares_eco.rst`).
 
-Known weaknesses: results that touch the frame-buffer macros rest on their typical-only timing
-view with a 10% derate and are estimates. Hold at FF is about +9 ps at every level. Paths into the
+Known weaknesses of release 1.4: its run is not one clean pass, since two items failed on the project's
+own data and were run again after the fix (above). The all-lanes SUM power (`make power-sum`) was not run
+again for the two new range tops. One top sign-off run peaked at 23.7 GB (the 1.0 GHz trial), above the
+23 GB that each top reserves, and the machine's 4 GB reserve absorbed it. The trial's sign-off runs ran in
+the working build beside the release run, not in its clone. Hold at FF is +8.1 to +10.9 ps at every level.
+
+Earlier known weaknesses: results that touch the frame-buffer macros rest on their typical-only timing
+view with a 10% derate and are estimates. Paths into the
 lanes keep 17 ps of hold margin, because sign-off's extraction lumps each straight wire of the lanes'
 clock branch into one resistor; the flow's extraction cannot be set to read alike. The ingress
 inputs take 1,209 of the top's 1,579 hold cells, since a port budget's reference pin earns no credit
 for the common clock path. The clock mux has lost its consensus term and may glitch if `scan_mode`
-changes while both clocks are high, which the integration notes forbid. The range top cannot size
-the frozen base top's repeaters, which sets its setup slack. The lane's spare flops hang on
+changes while both clocks are high, which the integration notes forbid. The lane's spare flops hang on
 free-running leaves about 100 ps ahead of the registers behind the clock gates, so a change moves a
-used spare flop's clock pin onto a register's leaf, as the trial does. The metal-only stage is
-written for the lane; the top's spares are in place, but a change of the top needs the same steps
-written for its views. The trial's edit names the combinational loads of `inexact8` as the release
+used spare flop's clock pin onto a register's leaf, as the trial does. The top's equivalence check
+runs with the checker's clock rule off, since with `scan_mode` held the scan clock's term of the clock
+mux cancels, so glitches on clocks and resets are not looked for there. At 1.1 GHz the top's trial
+change costs 14.7 ps of setup at sign-off (+49.3 ps), through the reset synchronizer's path into the
+`tvalid` AND, so a real change of the result pins must be timed at that grade first. The lane trial's edit names the combinational loads of `inexact8` as the release
 layout has them, which another layout would rename. The flow places no metal fill, so the stage has
 none to renew. Under backpressure the range revision stalls a little more often than the base
 (`runs/range_area.rst`). The lane's DRC pass rests on the sign-off command's sampled windows.
