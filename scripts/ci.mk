@@ -24,91 +24,134 @@ ci: ci-function ci-function-range-lane sim sim-park-bound-fault sim-range sim-ra
 # bad inputs of the spare, base-layer and abstract checks, on small cases
 ci: check-faults-quick
 
-# Memory: each sign-off run starts only once the machine holds its measured peak beside the runs already started
-# (flow/memory.cfg), and its own peak is measured from beside it into MEMORY_BUILD.
+# Memory: each sign-off run starts only once the machine holds its reservation beside the runs already started
+# (flow/memory.cfg: its measured peak with a margin, and after a stated time its tail), and its own peak and run
+# time are measured from beside it into MEMORY_BUILD.
 MEMORY_BUILD ?= build/memory
 include flow/memory.cfg
 
 # $(call signoff_gated,CONFIG,ARGUMENTS) runs sign-off on signoff/CONFIG.toml within the machine's memory
-signoff_gated = python3 scripts/memory.py reserve $(1) $(SIGNOFF_GB_$(1)) $$$$ --folder $(MEMORY_BUILD)/reserved && \
+signoff_gated = python3 scripts/memory.py reserve $(1) $(SIGNOFF_GB_$(1)) $$$$ --folder $(MEMORY_BUILD)/reserved \
+  $(SIGNOFF_TAIL_$(1)) && \
   { $(SIGNOFF) run signoff/$(1).toml $(2) & run=$$!; python3 scripts/memory.py watch $$run $(MEMORY_BUILD)/$(1).txt & \
     watch=$$!; status=0; wait $$run || status=$$?; wait $$watch || true; \
     python3 scripts/memory.py release $(1) --folder $(MEMORY_BUILD)/reserved; exit $$status; }
 
-# a sign-off run of signoff/CONFIG.toml on the layouts as they are, for the whole sign-off's parallel phases
+# a sign-off run of signoff/CONFIG.toml on the layouts as they are
 signoff-run-%:
 	$(call signoff_gated,$*,-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 
-# whole sign-off: the lane first, since the top's check of levels reads the lane's report
+# sign-off of one level of the base revision of the 1.0 GHz grade
 signoff-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/wfe_lane_ss.lib
 	$(call signoff_gated,wfe_lane,-D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 
 signoff-top: $(TOP_BUILD)/final.gds
 	$(call signoff_gated,wfe_top,-D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 
-# The 1.0 GHz grade's base lane, base top and range lane keep release 1.2's build inputs, so their release 1.2
-# sign-off stands: make signoff builds them again, shows them equal to release 1.2's by checksum
-# (runs/release12_layouts.sha256), and signs off the range top, which places its own cells since release 1.4,
-# with the range lane's run beside it for the check of levels and the drop of both together. Then the 1.1 GHz
-# grade is signed off whole.
-G1000_LAYOUTS = final-lane views-lane final-top gds-top final-lane-range views-lane-range final-top-range
-G1000_RELEASED = build/lane build/lane_range build/top
+# The whole sign-off: the eight configurations of both grades and both revisions, each with the release bars,
+# and every own check of both grades, in one run. The released layouts are built again and shown equal by
+# checksum to the files recorded when they were released; each configuration is then signed off on them.
+SIGNOFF_CONFIGS = wfe_lane wfe_lane_range wfe_lane_g1100 wfe_lane_range_g1100 \
+  wfe_top wfe_top_range wfe_top_g1100 wfe_top_range_g1100
+# the sign-off run (build/signoff/RUN) that each configuration writes
+SIGNOFF_RUN_wfe_lane = wfe_lane-base
+SIGNOFF_RUN_wfe_lane_range = wfe_lane-range
+SIGNOFF_RUN_wfe_lane_g1100 = wfe_lane_g1100-base
+SIGNOFF_RUN_wfe_lane_range_g1100 = wfe_lane_g1100-range
+SIGNOFF_RUN_wfe_top = wfe_top-base
+SIGNOFF_RUN_wfe_top_range = wfe_top-range
+SIGNOFF_RUN_wfe_top_g1100 = wfe_top_g1100-base
+SIGNOFF_RUN_wfe_top_range_g1100 = wfe_top_g1100-range
+LEVELS_BUILD = build/levels
+LEVELS_FLAGS ?= --release
+LEVELS_JOBS ?= 8
 
-.PHONY: layouts-g1000 check-layouts-g1000 signoff-g1000 signoff-g1000-range-top own-checks-g1000-range-top
+G1000_LAYOUTS = final-lane views-lane final-top gds-top final-lane-range views-lane-range final-top-range
+
+.PHONY: layouts-g1000 check-layouts signoff-levels own-checks-g1000 signoff-g1000
 
 layouts-g1000:
 	$(MAKE) --no-print-directory $(G1000_LAYOUTS)
 
-check-layouts-g1000:
-	$(call own_judge,build/g1000/layouts.txt,python3 scripts/layout_hashes.py check runs/release12_layouts.sha256 \
-	  $(G1000_RELEASED))
-
-# the range top's own checks: flat timing with its eight lanes, hold cells, SLVT share, drop of lane and top
-# together, scan and reset of the range revision, spares and floorplan
-own-checks-g1000-range-top:
+# The 1.0 GHz base lane, base top and range lane are release 1.2's (runs/release12_layouts.sha256, whose range top
+# is no longer built); the 1.0 GHz range top and the 1.1 GHz grade's four levels are release 1.4's
+# (runs/release14_layouts.sha256).
+check-layouts:
+	@mkdir -p build/checks
 	@status=0; \
+	  python3 scripts/layout_hashes.py check runs/release12_layouts.sha256 build/lane build/lane_range build/top \
+	    > build/checks/layouts_release12.txt 2>&1 || status=1; \
+	  cat build/checks/layouts_release12.txt; \
+	  python3 scripts/layout_hashes.py check runs/release14_layouts.sha256 \
+	    > build/checks/layouts_release14.txt 2>&1 || status=1; \
+	  cat build/checks/layouts_release14.txt; \
+	  for table in release12 release14; do \
+	    grep -q -E '^\S+: [0-9]+ of [0-9]+ items pass$$' build/checks/layouts_$$table.txt || status=1; \
+	  done; \
+	  [ $$status -eq 0 ] && echo "check-layouts: passed" || echo "check-layouts: failed"; exit $$status
+
+# One configuration's sign-off, with its output in LEVELS_BUILD/CONFIG.log and its exit status in
+# LEVELS_BUILD/CONFIG.status. The target itself succeeds, so that a top still runs after a failed lane and one
+# pass shows every miss; signoff-levels judges the statuses. A top's check of levels reads its lane's report, so
+# each top waits for its lane.
+signoff-level-%:
+	@mkdir -p $(LEVELS_BUILD) && rm -f $(LEVELS_BUILD)/$*.status
+	@echo "$*: queued at $$(date +%H:%M:%S), log in $(LEVELS_BUILD)/$*.log"
+	@status=0; ( $(call signoff_gated,$*,-j $(SIGNOFF_JOBS) $(LEVELS_FLAGS)) ) > $(LEVELS_BUILD)/$*.log 2>&1 || \
+	  status=$$?; echo $$status > $(LEVELS_BUILD)/$*.status; \
+	  echo "$*: $$(grep -E '^SIGNOFF ' $(LEVELS_BUILD)/$*.log || echo "no verdict") (exit $$status, $$(date +%H:%M:%S))"
+
+signoff-level-wfe_top: signoff-level-wfe_lane
+signoff-level-wfe_top_range: signoff-level-wfe_lane_range
+signoff-level-wfe_top_g1100: signoff-level-wfe_lane_g1100
+signoff-level-wfe_top_range_g1100: signoff-level-wfe_lane_range_g1100
+
+signoff-levels:
+	@rm -rf $(LEVELS_BUILD) && mkdir -p $(LEVELS_BUILD)
+	@$(MAKE) --no-print-directory -j $(LEVELS_JOBS) $(addprefix signoff-level-,$(SIGNOFF_CONFIGS))
+	@python3 scripts/levels_summary.py $(LEVELS_BUILD) $(MEMORY_BUILD) $(filter --release,$(LEVELS_FLAGS)) \
+	  $(foreach config,$(SIGNOFF_CONFIGS),$(config)=$(SIGNOFF_RUN_$(config))) | tee $(LEVELS_BUILD)/summary.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# the 1.0 GHz grade's own checks of both revisions: scan shift, reset from X, flat timing, SLVT share, drop of
+# lane and top together, hold cells, spares and the range top's floorplan against the base top's
+own-checks-g1000:
+	@status=0; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-checks-range || status=1; \
 	  $(MAKE) --no-print-directory check-spares-range || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan-range || status=1; \
 	  exit $$status
 
-signoff-g1000-range-top:
-	@status=0; \
-	  $(MAKE) --no-print-directory signoff-run-wfe_lane_range || status=1; \
-	  $(MAKE) --no-print-directory signoff-run-wfe_top_range || status=1; \
-	  $(MAKE) --no-print-directory own-checks-g1000-range-top || status=1; \
-	  exit $$status
-
-# The layouts of both grades are built first, since no make may run beside another on the same stages. The
-# sign-off runs then wait on each other only for memory and for a top's lanes.
+# The layouts of both grades are built first, since no make may run beside another on the same stages; the
+# sign-off runs then wait on each other only for memory and for a top's lane. Every part runs, so that one pass
+# shows every miss, and the run fails if any part did.
 signoff:
 	@status=0; \
 	  $(MAKE) --no-print-directory layouts-g1000 || status=1; \
-	  $(MAKE) --no-print-directory check-layouts-g1000 || status=1; \
 	  $(MAKE) --no-print-directory g1100 || status=1; \
-	  $(MAKE) -k -j 2 signoff-run-wfe_lane_g1100 signoff-run-wfe_lane_range_g1100 || status=1; \
-	  $(MAKE) -k -j 2 signoff-g1000-range-top signoff-run-wfe_top_g1100 || status=1; \
-	  $(MAKE) --no-print-directory signoff-run-wfe_top_range_g1100 || status=1; \
+	  $(MAKE) --no-print-directory check-layouts || status=1; \
+	  $(MAKE) --no-print-directory signoff-levels || status=1; \
+	  $(MAKE) --no-print-directory own-checks-g1000 || status=1; \
 	  $(MAKE) --no-print-directory own-checks-g1100 || status=1; \
+	  $(MAKE) --no-print-directory power-sum || status=1; \
+	  $(MAKE) --no-print-directory power-sum-g1100 || status=1; \
+	  echo "make signoff: $$( [ $$status -eq 0 ] && echo passed || echo failed) at $$(date +%H:%M:%S)"; \
 	  exit $$status
 
-# Every level of both revisions of the 1.0 GHz grade and the project's own checks run, so that one pass shows
-# every miss. The lanes of both revisions are signed off side by side, then the tops, whose check of levels reads
-# the lanes' reports. SIGNOFF_FLAGS=--record refreshes runs/signoff.csv.
+# the 1.0 GHz grade alone, with the ordinary bars unless LEVELS_FLAGS says otherwise
 signoff-g1000:
 	@status=0; \
 	  $(MAKE) --no-print-directory layouts-g1000 || status=1; \
-	  $(MAKE) -k -j 2 signoff-run-wfe_lane signoff-run-wfe_lane_range || status=1; \
-	  $(MAKE) -k -j 2 signoff-run-wfe_top signoff-run-wfe_top_range || status=1; \
-	  $(MAKE) own-checks || status=1; \
-	  $(MAKE) own-checks-range || status=1; \
-	  $(MAKE) check-spares-range || status=1; \
-	  $(MAKE) check-floorplan-range || status=1; \
+	  $(MAKE) --no-print-directory SIGNOFF_CONFIGS="wfe_lane wfe_lane_range wfe_top wfe_top_range" \
+	    LEVELS_FLAGS="$(SIGNOFF_FLAGS)" signoff-levels || status=1; \
+	  $(MAKE) --no-print-directory own-checks-g1000 || status=1; \
 	  exit $$status
 
 # Hand-off of both revisions. Beside the views that signoff-lane-views and handoff-top write, each level
 # gets its final database and DEF, and from its sign-off run the constraints as applied in each mode and
-# corner, the setup and hold reports at SS and FF in both modes and the drop report of each supply net.
+# corner, the setup and hold reports at SS and FF in both modes, the drop report of each supply net and the
+# sign-off report itself (report.json: verdict, figures and every check's items).
 HANDOFF_MODES = func shift
 
 # $(call handoff_signoff,FOLDER,BUILD,RUN,NAME)
@@ -129,6 +172,7 @@ define handoff_signoff
 	  cp build/signoff/$(3)/ir/$$net.log $(1)/$(4)_ir_$$net.rpt; \
 	  cp build/signoff/$(3)/ir/$$net.voltage.csv $(1)/$(4)_ir_$$net.voltage.csv; \
 	done
+	cp build/signoff/$(3)/report.json $(1)/$(4)_signoff.json
 	cd $(1) && sha256sum $(4)* > SHA256SUMS
 endef
 
@@ -149,11 +193,17 @@ handoff-range: final-top-range
 	$(call handoff_signoff,$(RANGE_LANE_HANDOFF),$(LANE_RANGE_BUILD),$(HANDOFF_LANE_RANGE_RUN),wfe_lane)
 	$(call handoff_signoff,$(RANGE_TOP_HANDOFF),$(TOP_RANGE_BUILD),$(HANDOFF_TOP_RANGE_RUN),wfe_top)
 
-# The 1.0 GHz grade's whole hand-off needs every level's sign-off reports, which only signoff-g1000 writes. Where
-# release 1.2's sign-off stands, its hand-off does too, so make handoff writes the 1.1 GHz grade's four folders and
-# the 1.0 GHz range revision's two, whose top is new and whose reports make signoff writes.
-.PHONY: handoff-g1000
+# make handoff writes the folders of all eight configurations from the reports of the whole sign-off, and
+# build/handoff/handoff.sha256, the checksum of every file in them.
+.PHONY: handoff-g1000 handoff-check
 handoff-g1000: handoff-signoff handoff-range
 
-handoff: handoff-g1100
-	$(MAKE) --no-print-directory handoff-range
+HANDOFF_SUMS = build/handoff/handoff.sha256
+
+handoff:
+	$(MAKE) --no-print-directory handoff-g1000
+	$(MAKE) --no-print-directory handoff-g1100
+	python3 scripts/handoff_sums.py write $(HANDOFF_SUMS) build/handoff
+
+handoff-check:
+	python3 scripts/handoff_sums.py check $(HANDOFF_SUMS) build/handoff

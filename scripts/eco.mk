@@ -77,6 +77,8 @@ check-eco-faults:
 	$(call own_fault,eco_pin_moved,abstract-pins,python3 scripts/lef_compare.py $(ECO_FAULT_FROM)/wfe_lane.lef \
 	  $(CHECKS_BUILD)/faults/eco_pin_moved.lef)
 
+LEVELS_CASE = $(CHECKS_CASES)/levels
+
 # the same faults on the small lane cases, without a GDS, for CI
 check-faults-quick:
 	@mkdir -p $(CHECKS_BUILD)/faults/quick
@@ -107,9 +109,40 @@ check-faults-quick:
 	  python3 scripts/layout_hashes.py check $(CHECKS_CASES)/layout_hashes_partial.sha256 tests/cases/own_checks)
 	$(call own_fault,layout_hashes_folder_empty,tests/cases/none/,\
 	  python3 scripts/layout_hashes.py check $(CHECKS_CASES)/layout_hashes_changed.sha256 tests/cases/none)
+	$(call own_judge,$(CHECKS_BUILD)/faults/quick/levels_pass.txt,python3 scripts/levels_summary.py \
+	  $(LEVELS_CASE)/status $(LEVELS_CASE)/memory --release --runs $(LEVELS_CASE)/runs wfe_lane=wfe_lane-base)
+	@rm -rf $(CHECKS_BUILD)/faults/quick/levels && mkdir -p $(CHECKS_BUILD)/faults/quick/levels && \
+	  cp -r $(LEVELS_CASE)/status $(LEVELS_CASE)/runs $(CHECKS_BUILD)/faults/quick/levels/ && \
+	  echo 1 > $(CHECKS_BUILD)/faults/quick/levels/status/wfe_lane.status && \
+	  sed -i 's/"release": true/"release": false/' $(CHECKS_BUILD)/faults/quick/levels/runs/wfe_lane-base/report.json
+	$(call own_fault,levels_exit_status,wfe_lane,python3 scripts/levels_summary.py \
+	  $(CHECKS_BUILD)/faults/quick/levels/status $(LEVELS_CASE)/memory --runs $(LEVELS_CASE)/runs wfe_lane=wfe_lane-base)
+	$(call own_fault,levels_no_release_bars,wfe_lane,python3 scripts/levels_summary.py $(LEVELS_CASE)/status \
+	  $(LEVELS_CASE)/memory --release --runs $(CHECKS_BUILD)/faults/quick/levels/runs wfe_lane=wfe_lane-base)
+	@rm -rf $(CHECKS_BUILD)/faults/quick/handoff && mkdir -p $(CHECKS_BUILD)/faults/quick/handoff && \
+	  cp -r $(LEVELS_CASE) $(CHECKS_BUILD)/faults/quick/handoff/folder && \
+	  python3 scripts/handoff_sums.py write $(CHECKS_BUILD)/faults/quick/handoff/sums.sha256 \
+	    $(CHECKS_BUILD)/faults/quick/handoff/folder
+	$(call own_judge,$(CHECKS_BUILD)/faults/quick/handoff_pass.txt,python3 scripts/handoff_sums.py check \
+	  $(CHECKS_BUILD)/faults/quick/handoff/sums.sha256 $(CHECKS_BUILD)/faults/quick/handoff/folder)
+	@echo 0.1 >> $(CHECKS_BUILD)/faults/quick/handoff/folder/memory/wfe_lane.txt
+	$(call own_fault,handoff_file_changed,memory/wfe_lane.txt,python3 scripts/handoff_sums.py check \
+	  $(CHECKS_BUILD)/faults/quick/handoff/sums.sha256 $(CHECKS_BUILD)/faults/quick/handoff/folder)
+	@touch $(CHECKS_BUILD)/faults/quick/handoff/folder/extra.txt
+	$(call own_fault,handoff_file_unlisted,extra.txt,python3 scripts/handoff_sums.py check \
+	  $(CHECKS_BUILD)/faults/quick/handoff/sums.sha256 $(CHECKS_BUILD)/faults/quick/handoff/folder)
 	@mkdir -p $(CHECKS_BUILD)/faults/quick/memory
 	@python3 scripts/memory.py reserve first 8 $$$$ --total 16 --folder $(CHECKS_BUILD)/faults/quick/memory && \
 	  if python3 scripts/memory.py reserve second 8 $$$$ --total 16 --timeout 0 \
 	    --folder $(CHECKS_BUILD)/faults/quick/memory; then \
 	    echo "memory_gate_full: a second run was let in beyond the machine's memory"; exit 1; \
 	  else echo "memory_gate_full: the second run waits for the first, and ends on its time-out"; fi
+	@rm -rf $(CHECKS_BUILD)/faults/quick/memory_tail
+	@python3 scripts/memory.py reserve first 8 $$$$ --total 16 --tail 4 --after 1 \
+	    --folder $(CHECKS_BUILD)/faults/quick/memory_tail && \
+	  if python3 scripts/memory.py reserve second 8 $$$$ --total 16 --timeout 0 \
+	    --folder $(CHECKS_BUILD)/faults/quick/memory_tail; then \
+	    echo "memory_gate_peak: a second run was let in during the first one's peak"; exit 1; fi; \
+	  sleep 2; python3 scripts/memory.py reserve second 8 $$$$ --total 16 --timeout 0 \
+	    --folder $(CHECKS_BUILD)/faults/quick/memory_tail && \
+	  echo "memory_gate_tail: the second run waits during the first one's peak and starts beside its tail"

@@ -4,10 +4,13 @@
   memory.py watch PID OUT
       samples the resident memory of PID and all its descendants every two seconds until PID ends, and writes
       the peak (GB) and the time series to OUT. It watches from beside the run; it does not start it.
-  memory.py reserve NAME GB OWNER [--folder DIR] [--timeout S] [--total GB]
+  memory.py reserve NAME GB OWNER [--folder DIR] [--timeout S] [--total GB] [--tail GB --after S]
       waits until the reservations of live owners plus GB fit in the machine's memory (less a reserve of 4 GB)
       and the memory now available holds GB, then records NAME with GB for OWNER (a process id, the shell that
       runs the sign-off) in DIR. A reservation of an owner that has ended no longer counts. Exit 1 on time-out.
+      With --tail and --after, the reservation counts GB for the first S seconds and the tail's GB after them:
+      a run whose peak comes early (a top's sign-off holds most of its memory in its first quarter hour, and
+      half of it in the long check of the drawing that follows) then lets the next run start beside its tail.
   memory.py release NAME [--folder DIR]
       drops NAME's reservation.
 
@@ -98,6 +101,8 @@ def reservations(folder):
         except (OSError, ValueError):
             continue
         if alive(entry["owner"]):
+            if "tail" in entry and time.time() - entry["since"] > entry["after"]:
+                entry["gb"] = entry["tail"]
             held[name] = entry
         else:
             os.remove(os.path.join(folder, name))
@@ -107,6 +112,10 @@ def reservations(folder):
 def reserve(args):
     os.makedirs(args.folder, exist_ok=True)
     total = args.total if args.total else meminfo()["MemTotal"]
+    if (args.tail is None) != (args.after is None):
+        sys.exit("memory: --tail and --after go together")
+    if args.tail is not None and not 0 < args.tail <= args.gb:
+        sys.exit(f"memory: the tail of {args.name} ({args.tail} GB) must lie between 0 and its peak ({args.gb} GB)")
     if args.gb > total - RESERVE_GB:
         sys.exit(f"memory: {args.name} needs {args.gb} GB, and the machine has {total:.1f} GB less a reserve of {RESERVE_GB}")
     deadline = time.time() + args.timeout
@@ -130,10 +139,15 @@ def reserve(args):
             available = meminfo()["MemAvailable"]
             # memory that booked runs have not yet taken is still available, so it is counted once
             if booked + args.gb <= total - RESERVE_GB and available >= args.gb:
+                entry = {"gb": args.gb, "owner": args.owner, "since": time.time()}
+                tail = ""
+                if args.tail is not None:
+                    entry.update(tail=args.tail, after=args.after)
+                    tail = f", {args.tail} GB after {args.after:.0f} s"
                 with open(os.path.join(args.folder, args.name), "w") as handle:
-                    json.dump({"gb": args.gb, "owner": args.owner, "since": time.time()}, handle)
-                print(f"memory: {args.name} reserves {args.gb} GB ({booked:.1f} GB booked by "
-                      f"{len(held)} runs, {available:.1f} GB available)")
+                    json.dump(entry, handle)
+                print(f"memory: {args.name} reserves {args.gb} GB{tail} ({booked:.1f} GB booked by "
+                      f"{len(held)} runs, {available:.1f} GB available)", flush=True)
                 return
         finally:
             os.close(descriptor)
@@ -167,6 +181,8 @@ def main():
     one.add_argument("--folder", default="build/memory")
     one.add_argument("--timeout", type=float, default=4 * 3600)
     one.add_argument("--total", type=float, default=0.0)
+    one.add_argument("--tail", type=float, default=None)
+    one.add_argument("--after", type=float, default=None)
     one = sub.add_parser("release")
     one.add_argument("name")
     one.add_argument("--folder", default="build/memory")

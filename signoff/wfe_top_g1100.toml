@@ -19,7 +19,12 @@ gds = "$layout/final.gds"
 [frozen]
 start = "build/top/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the die's floorplan does not change with the grade"
+# The power grid's layers above the top's signal routing (M7 at most): the straps on M8 and M9 and the vias of
+# V7 and V8 carry only the grid and the bump feeds, so they are held to the 1.0 GHz base top's. M7 and the
+# layers below carry signal wires too, which this level routes anew, and stay out; the grid there and the lanes'
+# places are compared by the project's floorplan check.
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the die's floorplan and power grid do not change with the grade; the grid's layers above the signal routing (V7, M8, V8, M9) are compared here, those below by the project's floorplan check"
 
 [[mode]]
 name = "func"
