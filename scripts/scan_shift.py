@@ -146,14 +146,24 @@ def main():
                                          + ('hier_block -module "wfe_lane"\n' if args.level == "top" else ""))
         sources = [str(build / "bench.vlt"), args.package, *args.models, str(build / "cells.v"),
                    str(build / "physical.v"), *netlists, "tb/scan/scan_shift_check.sv", f"tb/scan/{bench}.sv"]
-        command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique",
+        command = ["verilator", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique",
                    "--threads", "1", "--timescale", "1ns/1ps", "--top-module", bench, "-j", "4",
                    "-Mdir", str(build / "obj"), "-o", bench, *sources]
         if args.level == "top":
-            command.append("--hierarchical")
+            # In a hierarchical build the simulator's generated makefile names the lane block's two outputs in
+            # one rule, so a parallel build ran that rule twice at once, and one compile read a header that
+            # the other was rewriting (the 1.1 GHz top's check in release 1.5's run). The block and the top are
+            # therefore translated first, in one serial step, and only the compile runs in parallel.
+            commands = [command + ["--cc", "--exe", "--main", "--hierarchical"],
+                        ["make", "-C", str(build / "obj"), "-f", f"V{bench}_hier.mk", "-j", "4", "hier_build"]]
+        else:
+            commands = [command + ["--binary"]]
         with open(build / "build.log", "w") as log:
-            if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout).returncode != 0:
-                raise Unreadable(f"the bench did not build, see {build / 'build.log'}")
+            for step in commands:
+                log.write(" ".join(step) + "\n")
+                log.flush()
+                if subprocess.run(step, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout).returncode != 0:
+                    raise Unreadable(f"the bench did not build, see {build / 'build.log'}")
         with open(build / "shift.log", "w") as log:
             run = subprocess.run([str(build / "obj" / bench), "+verilator+rand+reset+2"], stdout=log,
                                  stderr=subprocess.STDOUT, timeout=args.timeout)
