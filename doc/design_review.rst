@@ -418,6 +418,100 @@ yet, or has not passed, is marked open.
        1.1%, spares and floorplan equal; the release run failed only its
        record of release 1.2's slack, and the range top's sign-off again
        after the record gave SIGNOFF PASS; row ``range-top-setup`` closed
+   * - GR-7
+     - Release 1.4's evidence is stitched: the 1.0 GHz base lane, base top and
+       range lane rest on release 1.2's run at 5845731 with their layouts shown
+       equal by checksum, the 1.0 GHz range top on a second run at 055f5a2
+       after a fix of the record, and the 1.1 GHz grade on release 1.4's run.
+     - medium
+     - ``make signoff`` signs off all eight configurations and runs every own
+       check and the all-lanes power of both grades in one run; the layouts
+       are still shown equal by checksum to their recorded files (release
+       1.2's and release 1.4's), as a check that they are the released ones.
+     - The release run, ``make signoff`` in a fresh clone at 3084c1b (run
+       record Release 1.5)
+     - passes for sign-off: all eight configurations SIGNOFF PASS in the one
+       run at 3084c1b, every layout equal to its record (20 of 20, 28 of
+       28); one own check failed in it, the 1.1 GHz base top's scan shift,
+       whose bench did not build (a race in the simulator's parallel
+       build, fixed at 7ba7ecd), and the own checks of both grades ran
+       again in the same clone and build at 7ba7ecd and passed, 54 of 54
+       summaries; the hand-off came from the run's build (256 files)
+   * - GR-8
+     - No run had used sign-off's release bars, under which nothing may be
+       open and the benches of ``[[extra_bench]]`` do not count.
+     - medium
+     - Every configuration runs with ``--release`` in ``make signoff``, and
+       the run's table fails a report that did not apply the release bars
+       (scripts/levels_summary.py).
+     - The release run; ``make check-faults-quick`` (exit status 1, a report
+       without the release flag)
+     - passes: all eight reports carry the release flag, and the run's table
+       gave 8 of 8; the quick faults fail on exit status 1 and on a report
+       without the flag
+   * - GR-9
+     - The range tops and the 1.1 GHz base top keep only pins, pin order and
+       outline in sign-off's ``[frozen]`` table, so the grid's equality with
+       the 1.0 GHz base top rests on the project's floorplan comparison alone.
+     - low
+     - Their ``[frozen]`` tables also name V7, M8, V8 and M9, which carry only
+       the grid and its bump feeds above the top's signal routing (M7 at
+       most); M7 and below carry signal wires as well and stay with the
+       project's comparison.
+     - Sign-off's frozen check of the three configurations on release 1.4's
+       layouts (7 of 7 items, 0 changes on each layer) and in the release
+       run; ``make check-floorplan-range`` and ``check-floorplan-g1100``
+     - passes: sign-off's frozen check 7 of 7 items on ``wfe_top-range``,
+       ``wfe_top_g1100-base`` and ``wfe_top_g1100-range`` in the release
+       run, 0 changes on V7, M8, V8 and M9; the floorplan comparison 4 of 4
+       items on each range and 1.1 GHz level
+   * - GR-10
+     - A top's sign-off peaked at 23.98 GB against the 23 GB it reserved, and
+       two tops' reservations (46 GB) forced every top to run alone, about 45
+       minutes each.
+     - medium
+     - Each configuration reserves its highest measured peak with about 15%
+       (lanes 19 GB, tops 27 GB), falling after the peak phase to its
+       measured tail with the same margin (lanes 10 GB after 14 minutes, tops
+       14 GB after 20 minutes), so a top's check of the drawing runs beside
+       the next top's peak (flow/memory.cfg, scripts/memory.py).
+     - ``make check-faults-quick`` (a second run waits during the first one's
+       peak and starts beside its tail); the release run's peaks and run
+       times
+     - passes: lanes peaked at 14.15 to 15.31 GB against 19, tops at 20.67
+       to 24.48 GB against 27; each top started beside the previous one's
+       tail, and the four took 1 h 41 min, against about 3 h one after the
+       other
+   * - GR-11
+     - The README had grown to 198 lines with four releases' tables and
+       history, where integration reads one table.
+     - low
+     - The README keeps one table of both grades and all four levels from the
+       run of record, the tools, commands, status and a short list of
+       weaknesses; the earlier tables and history moved, unchanged, to the run
+       records.
+     - Reading the README against the requirements' list of its contents
+     - done: the README, 119 lines, read in full against that list: it
+       opens with what the design is, one layout picture (600 x 399
+       pixels) and one table of 14 targets for both grades and all four
+       levels, each figure from release 1.5's run at 3084c1b or its own
+       checks again at 7ba7ecd; then the tools, commands, status and 11
+       weaknesses; release 1.4's README tables and status are kept
+       unchanged in the run records
+   * - GR-12
+     - The scan shift check builds the top's bench hierarchically with four
+       jobs, and the simulator's generated makefile names the lane block's
+       two outputs in one rule, so the build ran that rule twice at once; in
+       release 1.5's run one compile read a half-written header and the
+       1.1 GHz base top's bench did not build.
+     - low
+     - The block and the top are translated in one serial step, and only the
+       compile runs with four jobs (scripts/scan_shift.py, 7ba7ecd).
+     - The 1.1 GHz base top's check on the run's netlists; the own checks of
+       both grades again at 7ba7ecd (run record Release 1.5)
+     - passes: 117 of 117 items on the 1.1 GHz base top, and 54 of 54
+       summaries of both grades' own checks, the scan shift of all eight
+       levels among them
    * - ER-4
      - A change of the top after the base layers are committed has no stage:
        its 512 spare cells a revision cannot be used.

@@ -279,30 +279,113 @@ placement and power grid are identical (``make check-floorplan-range``
 compares them). A ROWS workload runs at the same rate in both revisions; a
 kind 3 lane slows every lane while its heads walk.
 
-``make handoff`` writes each level of each revision into its own folder.
+Hand-off
+========
+
+``make handoff``, run after ``make signoff`` in the same build, writes one
+folder for each of the eight configurations, from the layouts and sign-off
+reports of that run. All eight come from one run of record: ``make signoff``
+in a fresh clone with an empty build folder at 3084c1b (release 1.5; run
+record Release 1.5), which signs off every configuration with sign-off's
+release bars. ``make handoff`` wrote them at 7ba7ecd in the same clone and
+build; that commit changes only the build of the scan check's bench, which
+is no input of any hand-off file. The commit column names the commit whose
+run built and signed off each layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 10 10 8 24 18
 
    * - Folder
-     - Content
-   * - ``build/handoff/lane``, ``build/handoff/top``
-     - Base revision
-   * - ``build/handoff/lane_range``, ``build/handoff/top_range``
-     - Range revision
+     - Grade
+     - Revision
+     - Level
+     - Sign-off run
+     - Commit
+   * - ``build/handoff/lane``
+     - 1.0 GHz
+     - base
+     - lane
+     - ``wfe_lane-base``
+     - 3084c1b
+   * - ``build/handoff/top``
+     - 1.0 GHz
+     - base
+     - top
+     - ``wfe_top-base``
+     - 3084c1b
+   * - ``build/handoff/lane_range``
+     - 1.0 GHz
+     - range
+     - lane
+     - ``wfe_lane-range``
+     - 3084c1b
+   * - ``build/handoff/top_range``
+     - 1.0 GHz
+     - range
+     - top
+     - ``wfe_top-range``
+     - 3084c1b
+   * - ``build/handoff/lane_g1100``
+     - 1.1 GHz
+     - base
+     - lane
+     - ``wfe_lane_g1100-base``
+     - 3084c1b
+   * - ``build/handoff/top_g1100``
+     - 1.1 GHz
+     - base
+     - top
+     - ``wfe_top_g1100-base``
+     - 3084c1b
+   * - ``build/handoff/lane_range_g1100``
+     - 1.1 GHz
+     - range
+     - lane
+     - ``wfe_lane_g1100-range``
+     - 3084c1b
+   * - ``build/handoff/top_range_g1100``
+     - 1.1 GHz
+     - range
+     - top
+     - ``wfe_top_g1100-range``
+     - 3084c1b
 
 Each folder holds the final database and DEF, GDS, LEF, Liberty at SS, TT and
-FF, the routed netlist, SPEF, the SDC of the flow and the constraints of each
-mode and corner as the sign-off applied them, the setup and hold reports at
-SS and FF in both modes and the drop report of each supply net from the
-sign-off run, with a SHA256SUMS file.
+FF (each corner's view written in a session with only that corner loaded),
+the routed netlist, SPEF, the SDC of the flow and the constraints of each mode
+and corner as the sign-off applied them, the setup and hold reports at SS and
+FF in both modes, the drop report of each supply net, the sign-off report
+(``*_signoff.json``: verdict, figures and every check's items) and a
+SHA256SUMS file. ``build/handoff/handoff.sha256`` lists every file of the
+eight folders with its SHA-256, written by ``scripts/handoff_sums.py``; the
+copy of record is committed as ``runs/release15_handoff.sha256``, and
+``grep -v '^#' runs/release15_handoff.sha256 | sha256sum -c``, run in the
+received folder, confirms what arrived. A lane folder goes with the top folder
+of the same grade and revision, never with another.
+
+What the chip must meet at the engine's ports and supplies, for every folder:
+
+- Port budgets, as sections Port timing budgets and Grades give them: outside
+  the block, 400 ps for ``s_axis_*`` and 450 ps for ``mN_axis_*`` at SS in
+  ``func`` (in ns in both grades), 2.0 ns against ``scan_clk`` for every port
+  in ``shift``, counted from the mean clock arrival at the block's registers
+  that its Liberty views carry, with minimum delays of 0 ps, the drives and
+  loads of that table, and ``mN_axis_tready`` driven straight from a register.
+- ``scan_mode`` (and ``scan_en``) static: set before the clocks start and
+  changed only while both ``clk`` and ``scan_clk`` are stopped. The clock mux
+  has no consensus term and relies on this rule; nothing in the block guards
+  it (section Clocks and the clock mux).
+- The static IR-drop share: the block's drop analysis feeds it at the bump
+  points of ``flow/top/bump_sources.toml`` on its M9 straps, and the block
+  keeps 3% of the supply at SS (the top 2.0%, each lane 1.0%). The die's grid
+  and bumps above those points are the chip's, outside this share.
 
 Grades
 ======
 
-The engine comes in two grades, both revisions each: 1.0 GHz (release 1.2's
-layouts, signed off in release 1.2) and 1.1 GHz, for parts whose HBM3 stacks
+The engine comes in two grades, both revisions each: 1.0 GHz (its base lane,
+base top and range lane laid out in release 1.2) and 1.1 GHz, for parts whose HBM3 stacks
 run at 4.4 Gb/s per pin. The grades share the RTL, the outlines, pins, pin
 order, lane places and power grid of both levels, the bump table, the lane
 abstract and the spare-cell scheme; a chip takes the same floorplan for
@@ -343,11 +426,10 @@ and spare list.
      - 0 ps
      - ``stall`` 30 ps, ``bc_part_start`` 25 ps, ``bc_row_valid`` and
        ``bc_valid`` 10 ps, ``bc_peer_start`` and ``bc_config`` 5 ps, others 0
-   * - Hand-off folders
-     - ``build/handoff/lane``, ``top`` (release 1.2's run, make
-       handoff-g1000), ``lane_range``, ``top_range`` (make handoff)
+   * - Hand-off folders (section Hand-off)
+     - ``build/handoff/lane``, ``top``, ``lane_range``, ``top_range``
      - ``build/handoff/lane_g1100``, ``top_g1100``, ``lane_range_g1100``,
-       ``top_range_g1100`` (make handoff)
+       ``top_range_g1100``
 
 The chip keeps the top's port budgets in ns for both grades, since the
 scanner and the writer do not get faster with the engine: at 1.1 GHz the
@@ -387,12 +469,10 @@ edit is made and checked on each grade's top.
 What is not signed off
 ======================
 
-Both revisions of both grades are signed off at both levels: the 1.0 GHz base lane, base top and range
-lane in release 1.2, and the 1.0 GHz range top and the whole 1.1 GHz grade in release 1.4 (run record
-Release 1.4). The range revision's lane fills 54.50% (1.0 GHz) and 54.81% (1.1 GHz) of the fixed outline
-against the 55% for which it was sized. The 1.0 GHz range top's setup at SS, +93.1 ps, is 30 ps above
-release 1.1's +63.1 ps, so release 1.2's goal of staying within 10 ps of it is met. The trial changes of the metal-only stage belong to
-neither revision and are not delivered. Timing figures that involve the frame-buffer macros
-rest on their typical-only view with a 10% derate and are estimates, so the
-macros' own characterisation is still to be signed off. The range revision
+Both revisions of both grades are signed off at both levels, all eight configurations in release 1.5's
+run of record with sign-off's release bars (run record Release 1.5). The range revision's lane fills
+54.50% (1.0 GHz) and 54.81% (1.1 GHz) of the fixed outline against the 55% for which it was sized. The
+trial changes of the metal-only stage belong to neither revision and are not delivered. Timing figures
+that involve the frame-buffer macros rest on their typical-only view with a 10% derate and are
+estimates, so the macros' own characterisation is still to be signed off. The range revision
 awaits approval of its null and overflow rules.

@@ -1765,15 +1765,16 @@ Grades
 
 Both grades build each level the same way, the range top included, and
 differ only in their constraints and settings. The 1.0 GHz grade's base lane,
-base top and range lane keep release 1.2's build inputs: make signoff builds
-them again and shows each one equal to release 1.2's by checksum
-(runs/release12_layouts.sha256; a GDS with its dates set to zero), so release
-1.2's sign-off stands for them. Its range top places its own cells since
-release 1.4, so make signoff signs it off, with the range lane's run beside it
-for the check of levels and the drop of both together. A chip that takes the
-1.0 GHz range revision gets a new top's cells, netlist, parasitics, GDS and
-timing views, on the same floorplan, pins, lanes, grid and bump table; the
-base revision's top and every lane are as in release 1.2. The 1.1 GHz grade
-has its own configurations (``signoff/*_g1100.toml``), constraints, settings
-(``flow/g1100.cfg``) and build folders, and make signoff-g1100 builds and
-signs it off.
+base top and range lane keep release 1.2's build inputs, and its range top
+and the 1.1 GHz grade's four levels release 1.4's. make signoff builds every
+layout of both grades, shows each one equal by checksum to its recorded files
+(runs/release12_layouts.sha256 and runs/release14_layouts.sha256; a GDS with
+its dates set to zero), and signs off all eight configurations with
+sign-off's release bars in the same run, with every own check of both grades,
+so each release's verdicts come from one run at its commit. A chip that takes
+the 1.0 GHz range revision gets a new top's cells, netlist, parasitics, GDS
+and timing views since release 1.4, on the same floorplan, pins, lanes, grid
+and bump table; the base revision's top and every 1.0 GHz lane are as in
+release 1.2. The 1.1 GHz grade has its own configurations
+(``signoff/*_g1100.toml``), constraints, settings (``flow/g1100.cfg``) and
+build folders; make signoff-g1100 builds and signs off that grade alone.

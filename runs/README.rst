@@ -6,6 +6,10 @@ ps, with 5% OCV and the clock uncertainty in. Before the clock tree the clocks a
 the wires are estimated, so those figures only rank the RTL's paths. Area is the utilization
 as the layout reports it (cells, taps and macros over the core).
 
+The tables and the status that the top-level README held up to release 1.4 are kept as they were
+in `readme_release14.md <readme_release14.md>`_; from release 1.5 the README holds only the run of
+record's table.
+
 .. list-table::
    :header-rows: 1
 
@@ -382,6 +386,17 @@ as the layout reports it (cells, taps and macros over the core).
      - 0
      - 0
      - not measured
+   * - `release15`_ (release 1.5, run of record of all eight configurations with the release bars)
+     - 3084c1b; own checks again at 7ba7ecd
+     - both grades, all four levels
+     - whole sign-off: SIGNOFF PASS for all eight; every layout equal to its record; one own check failed
+       (bench build), passed at 7ba7ecd
+     - +94.0, +104.4, +97.5, +93.1; +8.9, +64.0, +25.3, +72.1
+     - 0
+     - +8.7, +9.2, +10.9, +9.5; +10.9, +8.7, +8.7, +8.1
+     - 0
+     - 0
+     - 49.90% and 54.50%; 50.30% and 54.81%
 
 .. _lane_deque_depth: lane_deque_depth.rst
 .. _lane_outline: lane_outline.rst
@@ -402,3 +417,4 @@ as the layout reports it (cells, taps and macros over the core).
 .. _spares_eco: spares_eco.rst
 .. _grade_1100: grade_1100.rst
 .. _release14: release14.rst
+.. _release15: release15.rst
