@@ -282,16 +282,6 @@ kind 3 lane slows every lane while its heads walk.
 Hand-off
 ========
 
-``make handoff``, run after ``make signoff`` in the same build, writes one
-folder for each of the eight configurations, from the layouts and sign-off
-reports of that run. All eight come from one run of record: ``make signoff``
-in a fresh clone with an empty build folder at 3084c1b (release 1.5; run
-record Release 1.5), which signs off every configuration with sign-off's
-release bars. ``make handoff`` wrote them at 7ba7ecd in the same clone and
-build; that commit changes only the build of the scan check's bench, which
-is no input of any hand-off file. The commit column names the commit whose
-run built and signed off each layout.
-
 .. list-table::
    :header-rows: 1
    :widths: 30 10 10 8 24 18
@@ -351,9 +341,20 @@ run built and signed off each layout.
      - ``wfe_top_g1100-range``
      - 3084c1b
 
-Each folder holds the final database and DEF, GDS, LEF, Liberty at SS, TT and
-FF (each corner's view written in a session with only that corner loaded),
-the routed netlist, SPEF, the SDC of the flow and the constraints of each mode
+``make handoff``, run after ``make signoff`` in the same build, writes one
+folder for each of the eight configurations, from the layouts and sign-off
+reports of that run. All eight come from one run of record: ``make signoff``
+in a fresh clone with an empty build folder at 3084c1b (release 1.5; run
+record Release 1.5), which signs off every configuration with sign-off's
+release bars. ``make handoff`` wrote them at 7ba7ecd in the same clone and
+build; that commit changes only the build of the scan check's bench, which
+is no input of any hand-off file. The commit column names the commit whose
+run built and signed off each layout.
+
+Each folder holds the final database and DEF, GDS, abstract LEF, Liberty at
+SS, TT and FF (each corner's view written in a session with only that corner
+loaded), the routed netlist, SPEF (a lane's at each corner), the spare-cell
+list, the SDC of the flow and the constraints of each mode
 and corner as the sign-off applied them, the setup and hold reports at SS and
 FF in both modes, the drop report of each supply net, the sign-off report
 (``*_signoff.json``: verdict, figures and every check's items) and a
