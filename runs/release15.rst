@@ -105,7 +105,8 @@ the kit has no antenna rules; rebuilt: no rebuilt view is listed; faults: no fau
 the lanes, which hold no hardened block, and frozen on the 1.0 GHz base lane and base top, which freeze
 nothing. Sign-off's frozen check of the range tops and the 1.1 GHz
 base top passed 7 of 7 items each: pins, pin order, outline and 0 changes on V7, M8, V8 and M9 against
-the 1.0 GHz base top. Its check of the drawing ran the kit's deck on 36 of 168 windows of each lane and
+the 1.0 GHz base top, and for the 1.1 GHz range top against the 1.1 GHz base top, which is itself held to
+the 1.0 GHz one. Its check of the drawing ran the kit's deck on 36 of 168 windows of each lane and
 308 of 1,536 of each top, as it does without ``--seed``.
 
 Memory. No run exceeded its reservation: lanes peaked at 14.15 to 15.31 GB against 19, tops at 20.67
