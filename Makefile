@@ -231,3 +231,4 @@ include flow/trial_top.mk
 include flow/metal_eco.mk
 include flow/top_equiv.mk
 include flow/g1100.mk
+-include scripts/draws.mk

@@ -278,11 +278,14 @@ handoff-top: $(TOP_BUILD)/final.gds
 	cd $(TOP_HANDOFF) && sha256sum wfe_top* > SHA256SUMS
 
 
-# picture of the routed top for the documents; doc/figures/top.png is generated here
+# picture of the routed top for the documents, its cells by kind as in the lane's and the range top's pictures
+# (lanes, the channels' and the pin strip's cells, the spine's flops, clock and hold cells, spares and pins) at
+# 2 pixels a micron; doc/figures/top.png is generated here
 TOP_PICTURE = doc/figures/top.png
 
-$(TOP_PICTURE): $(TOP_BUILD)/final.def flow/top/picture.tcl
-	$(call top_run,picture_top,TOP_PICTURE=$@ TOP_PICTURE_LEFS="$(TOP_LEFS) $(TOP_LANE_LEF)" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl)
+$(TOP_PICTURE): $(TOP_BUILD)/final.def flow/lane/picture.tcl flow/lane/picture.py
+	$(call top_run,picture_top_boxes,LANE_PICTURE_DB=$(TOP_BUILD)/final.odb LANE_PICTURE_BOXES=$(TOP_BUILD)/picture_boxes.txt \
+	  $(PNR) flow/lane/picture.tcl)
+	$(call top_run,picture_top,python3 flow/lane/picture.py $(TOP_BUILD)/picture_boxes.txt $@ --scale 2)
 
 picture-top: $(TOP_PICTURE)

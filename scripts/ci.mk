@@ -29,13 +29,16 @@ ci: check-faults-quick
 # time are measured from beside it into MEMORY_BUILD.
 MEMORY_BUILD ?= build/memory
 include flow/memory.cfg
+# the reservations; runs beside each other from two makes (the whole sign-off and the draws of scripts/draws.mk)
+# share one folder, given to both
+MEMORY_RESERVED ?= $(MEMORY_BUILD)/reserved
 
 # $(call signoff_gated,CONFIG,ARGUMENTS) runs sign-off on signoff/CONFIG.toml within the machine's memory
-signoff_gated = python3 scripts/memory.py reserve $(1) $(SIGNOFF_GB_$(1)) $$$$ --folder $(MEMORY_BUILD)/reserved \
+signoff_gated = python3 scripts/memory.py reserve $(1) $(SIGNOFF_GB_$(1)) $$$$ --folder $(MEMORY_RESERVED) \
   $(SIGNOFF_TAIL_$(1)) && \
   { $(SIGNOFF) run signoff/$(1).toml $(2) & run=$$!; python3 scripts/memory.py watch $$run $(MEMORY_BUILD)/$(1).txt & \
     watch=$$!; status=0; wait $$run || status=$$?; wait $$watch || true; \
-    python3 scripts/memory.py release $(1) --folder $(MEMORY_BUILD)/reserved; exit $$status; }
+    python3 scripts/memory.py release $(1) --folder $(MEMORY_RESERVED); exit $$status; }
 
 # a sign-off run of signoff/CONFIG.toml on the layouts as they are
 signoff-run-%:

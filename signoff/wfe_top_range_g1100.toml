@@ -19,11 +19,14 @@ gds = "build/top_range_g1100/final.gds"
 start = "build/top_g1100/final.def"
 keep = ["pins", "pin_order", "outline"]
 # The power grid's layers above the top's signal routing (M7 at most): the straps on M8 and M9 and the vias of
-# V7 and V8 carry only the grid and the bump feeds, so they are held to the 1.0 GHz base top's. M7 and the
-# layers below carry signal wires too, which this level routes anew, and stay out; the grid there and the lanes'
-# places are compared by the project's floorplan check.
+# V7 and V8 carry only the grid and the bump feeds. This level starts from the 1.1 GHz base top's final DEF (the
+# start above), so these layers are compared with that top's. The 1.1 GHz base top's own [frozen] table compares
+# the same layers with the 1.0 GHz base top's, and the whole sign-off passes only when both comparisons pass, so
+# the grid here is held to the 1.0 GHz base top's through the 1.1 GHz base top's. M7 and the layers below carry
+# signal wires too, which this level routes anew, and stay out; the grid there and the lanes' places are
+# compared by the project's floorplan check.
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the top's RTL, floorplan, power grid and budgets do not change with the range lanes; the grid's layers above the signal routing (V7, M8, V8, M9) are compared here, those below by the project's floorplan check"
+reason = "the top's RTL, floorplan, power grid and budgets do not change with the range lanes; the grid's layers above the signal routing (V7, M8, V8, M9) are compared here with the 1.1 GHz base top's, which its own sign-off holds to the 1.0 GHz base top's, and those below by the project's floorplan check"
 
 [[mode]]
 name = "func"
