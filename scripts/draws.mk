@@ -5,7 +5,7 @@
 # differs (the 1.1 GHz grade's RTL is the 1.0 GHz grade's), each run with its own folder under DRAWS_BUILD. The
 # layouts are first shown equal to their release records (check-layouts), so the draws judge the released
 # layouts. Each run waits for its memory as the sign-off runs do (in MEMORY_RESERVED, which a whole sign-off that
-# runs beside it must share) and runs at the lowest CPU priority, so that a sign-off beside it keeps
+# runs beside it must share), yields to them, and runs at the lowest CPU priority, so that a sign-off beside it keeps
 # its cores. scripts/draws.py then writes the record: each run's verdict, windows, markers, mutants, run time and
 # peak memory, and each die's windows covered by the default draw (build/signoff, the whole sign-off's runs) and
 # the new ones together.
@@ -18,13 +18,17 @@ DRAWS_JOBS ?= 4
 DRAWS_PARALLEL ?= 3
 DRAWS_MEMORY_FOLDER ?= $(MEMORY_RESERVED)
 DRAWS_NICE ?= 19
+# A draw is polite: it waits while a sign-off run waits for memory, and needs DRAWS_LEAVE_GB free beside its own
+# for the sign-off's steps that reserve nothing (own checks, power sums); it waits at most DRAWS_WAIT seconds.
+DRAWS_LEAVE_GB ?= 10
+DRAWS_WAIT ?= 28800
 
 # Memory (GB) that each run reserves: its measured peak with about 15% on top, rounded up (measured peaks are in
 # the run record of release 1.6)
 DRAW_GB_lane_drc = 4
-DRAW_GB_top_drc = 14
+DRAW_GB_top_drc = 8
 DRAW_GB_lane_mutants = 3
-DRAW_GB_top_mutants = 12
+DRAW_GB_top_mutants = 5
 draw_level = $(if $(findstring top,$(1)),top,lane)
 
 DRAW_RUNS = $(foreach seed,$(DRAW_SEEDS),$(foreach config,$(DRAW_CONFIGS),$(DRAWS_BUILD)/drc/$(config)-seed$(seed).log)) \
@@ -37,7 +41,8 @@ DRAW_RUNS = $(foreach seed,$(DRAW_SEEDS),$(foreach config,$(DRAW_CONFIGS),$(DRAW
 define draw_run
 	@mkdir -p $(@D)
 	@echo "$(1) $(2) seed $(3): queued at $$(date +%H:%M:%S)"
-	@python3 scripts/memory.py reserve draw-$(2)-$(1)-seed$(3) $(4) $$$$ --folder $(DRAWS_MEMORY_FOLDER) && \
+	@python3 scripts/memory.py reserve draw-$(2)-$(1)-seed$(3) $(4) $$$$ --folder $(DRAWS_MEMORY_FOLDER) --polite \
+	  --leave $(DRAWS_LEAVE_GB) --timeout $(DRAWS_WAIT) && \
 	  { nice -n $(DRAWS_NICE) $(SIGNOFF) run signoff/$(1).toml --only $(2) --seed $(3) -j $(DRAWS_JOBS) -v \
 	      --out $(basename $@) > $@.part 2>&1 & run=$$!; \
 	    python3 scripts/memory.py watch $$run $(basename $@).mem & watch=$$!; status=0; \
@@ -65,3 +70,12 @@ draws-summary:
 draws: check-layouts
 	@status=0; $(MAKE) --no-print-directory draws-runs || status=1; \
 	  $(MAKE) --no-print-directory draws-summary || status=1; exit $$status
+
+# the record's own faults, on small run folders: a window that can't be placed, a new draw equal to the default
+# and a run without its verdict fail; a good pair of draws passes
+.PHONY: check-draws-faults
+check-draws-faults:
+	@rm -rf $(DRAWS_BUILD)/faults && mkdir -p $(DRAWS_BUILD)/faults
+	python3 scripts/draws.py faults $(DRAWS_BUILD)/faults
+
+ci: check-draws-faults

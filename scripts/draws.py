@@ -13,6 +13,10 @@
       windows that the default draw and the new ones checked together. It fails on any run that is missing, did
       not pass its check, or whose windows or figures can't be read, and on a new draw whose windows equal the
       default draw's.
+  draws.py faults DIR
+      builds small run folders under DIR and shows that windows places their windows, and that it and summary
+      fail on a window whose vias two windows share evenly, on a new draw equal to the default and on a run
+      without its verdict.
 """
 import argparse
 import glob
@@ -187,6 +191,77 @@ def summary(args):
     print("\n".join(lines))
 
 
+def fake_run(folder, die, windows_vias, verdict_line="SIGNOFF PARTIAL x (not signed off)", mutants=False):
+    """A run folder as sign-off writes it, with one window GDS for each list of via centres."""
+    import klayout.db as db
+
+    import shutil
+
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(os.path.join(folder, "drc"))
+    columns, rows = math.ceil(die[0] / 10), math.ceil(die[1] / 10)
+    for number, vias in enumerate(windows_vias):
+        layout = db.Layout()
+        layout.dbu = 0.001
+        top = layout.create_cell("fake")
+        top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, die[0], die[1]))
+        for x, y in vias:
+            top.shapes(layout.layer(21, 0)).insert(db.DBox(x - 0.02, y - 0.02, x + 0.02, y + 0.02))
+        layout.write(os.path.join(folder, "drc", f"window{number}.gds"))
+    check = {"status": "pass", "seconds": 1.0, "items": [],
+             "figures": {"drc_violations": {"value": 0}, "drc_stock_markers": {"value": 0}},
+             "notes": [f"the deck ran on {len(windows_vias)} of the die's {columns * rows} windows; --seed draws others"]}
+    checks = {"drc": check}
+    if mutants:
+        checks["mutants"] = {"status": "pass", "seconds": 1.0, "notes": [],
+                             "items": [{"name": "all", "text": "90 % (at least 85), 27 of 30 caught"},
+                                       {"name": "control", "text": "95 % (at least 70), 19 of 20 caught"}]}
+    json.dump({"checks": checks}, open(os.path.join(folder, "report.json"), "w"))
+    with open(folder + ".log", "w") as log:
+        log.write(verdict_line + "\n")
+    with open(folder + ".mem", "w") as mem:
+        mem.write("peak_gb 1.00\nseconds 10\n")
+
+
+def faults(folder):
+    import subprocess
+
+    def run(*arguments):
+        return subprocess.run([sys.executable, __file__, *arguments], capture_output=True, text=True)
+
+    def expect_failure(name, arguments, says):
+        result = run(*arguments)
+        if result.returncode == 0 or says not in result.stderr:
+            sys.exit(f"draws faults: {name}: expected a failure that says '{says}', got exit {result.returncode}: "
+                     f"{result.stdout}{result.stderr}")
+        print(f"draws faults: {name}: fails with '{says}'")
+
+    die = (30.0, 20.0)  # 3 x 2 windows of 10 um
+    good = [[(5, 5), (6, 4), (4, 6), (9.9, 10.3)], [(25, 15), (24, 14), (26, 16)]]
+    fake_run(os.path.join(folder, "signoff", "one"), die, good, mutants=True)
+    result = run("windows", os.path.join(folder, "signoff", "one"))
+    if result.returncode != 0 or result.stdout.split("\n")[1:3] != ["0 0", "2 1"]:
+        sys.exit(f"draws faults: the good run was placed as {result.stdout!r} {result.stderr!r}")
+    print("draws faults: good run: windows (0, 0) and (2, 1) of 6")
+    fake_run(os.path.join(folder, "shared"), die, [[(9, 5), (9.5, 5), (11, 5), (11.5, 5)]])
+    expect_failure("vias shared evenly", ["windows", os.path.join(folder, "shared")], "no window holds most")
+    draws = os.path.join(folder, "draws")
+    fake_run(os.path.join(draws, "drc", "one-seed1"), die, good)
+    fake_run(os.path.join(draws, "drc", "one-seed2"), die, [[(15, 5), (16, 5), (14, 6)]])
+    fake_run(os.path.join(draws, "mutants", "one-seed7"), die, good, mutants=True)
+    summary_arguments = ["summary", draws, "--default", os.path.join(folder, "signoff"), "--seeds", "1", "2",
+                         "--mutant-seed", "7", "--drc", "one=one", "--mutants", "one"]
+    expect_failure("new draw equal to the default", summary_arguments, "checked the default draw's windows")
+    fake_run(os.path.join(draws, "drc", "one-seed1"), die, [[(25, 5), (26, 5), (24, 6)]],
+             verdict_line="SIGNOFF FAIL x")
+    expect_failure("run without its verdict", summary_arguments, "no SIGNOFF PARTIAL verdict")
+    fake_run(os.path.join(draws, "drc", "one-seed1"), die, [[(25, 5), (26, 5), (24, 6)]])
+    result = run(*summary_arguments)
+    if result.returncode != 0 or "4 of     6 windows" not in result.stdout:
+        sys.exit(f"draws faults: the good summary failed: {result.stdout}{result.stderr}")
+    print("draws faults: good summary: 4 of 6 windows together")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -199,8 +274,12 @@ def main():
     every.add_argument("--mutant-seed", required=True)
     every.add_argument("--drc", nargs="+", required=True)
     every.add_argument("--mutants", nargs="+", required=True)
+    bad = commands.add_parser("faults")
+    bad.add_argument("folder")
     args = parser.parse_args()
-    if args.command == "windows":
+    if args.command == "faults":
+        faults(args.folder)
+    elif args.command == "windows":
         found, total = windows(args.run)
         print(f"# {len(found)} of {total} windows")
         for column, row in found:

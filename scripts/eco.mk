@@ -146,3 +146,14 @@ check-faults-quick:
 	  sleep 2; python3 scripts/memory.py reserve second 8 $$$$ --total 16 --timeout 0 \
 	    --folder $(CHECKS_BUILD)/faults/quick/memory_tail && \
 	  echo "memory_gate_tail: the second run waits during the first one's peak and starts beside its tail"
+	@rm -rf $(CHECKS_BUILD)/faults/quick/memory_polite
+	@python3 scripts/memory.py reserve first 8 $$$$ --total 16 --folder $(CHECKS_BUILD)/faults/quick/memory_polite && \
+	  { python3 scripts/memory.py reserve second 8 $$$$ --total 16 --timeout 6 \
+	      --folder $(CHECKS_BUILD)/faults/quick/memory_polite > /dev/null 2>&1 & waiter=$$!; sleep 2; \
+	    if python3 scripts/memory.py reserve review 1 $$$$ --total 16 --timeout 0 --polite \
+	      --folder $(CHECKS_BUILD)/faults/quick/memory_polite; then \
+	      echo "memory_gate_polite: a polite run went ahead of a waiting run"; exit 1; fi; \
+	    wait $$waiter || true; \
+	    python3 scripts/memory.py reserve review 1 $$$$ --total 16 --timeout 0 --polite \
+	      --folder $(CHECKS_BUILD)/faults/quick/memory_polite && \
+	    echo "memory_gate_polite: a polite run yields to a waiting run and starts once none waits"; }

@@ -11,6 +11,9 @@
       With --tail and --after, the reservation counts GB for the first S seconds and the tail's GB after them:
       a run whose peak comes early (a top's sign-off holds most of its memory in its first quarter hour, and
       half of it in the long check of the drawing that follows) then lets the next run start beside its tail.
+      With --polite the run also yields: it waits while any run that is not polite waits in DIR, and it needs
+      LEAVE GB (--leave) free beside its own, for steps of the other runs that reserve nothing. Reviews beside
+      the whole sign-off (make draws) are polite, so that the sign-off's runs go first.
   memory.py release NAME [--folder DIR]
       drops NAME's reservation.
 
@@ -95,6 +98,8 @@ def reservations(folder):
     if not os.path.isdir(folder):
         return held
     for name in os.listdir(folder):
+        if name.startswith("."):
+            continue
         try:
             with open(os.path.join(folder, name)) as handle:
                 entry = json.load(handle)
@@ -109,7 +114,40 @@ def reservations(folder):
     return held
 
 
+def waiting(folder):
+    """Names of the runs that wait in folder and are not polite, whose owners live."""
+    names = []
+    for name in os.listdir(folder):
+        if not name.startswith(".waiting-"):
+            continue
+        path = os.path.join(folder, name)
+        try:
+            with open(path) as handle:
+                entry = json.load(handle)
+        except (OSError, ValueError):
+            continue
+        if alive(entry["owner"]):
+            names.append(name[len(".waiting-"):])
+        else:
+            try:
+                os.remove(path)
+            except OSError:
+                pass
+    return sorted(names)
+
+
 def reserve(args):
+    marker = os.path.join(args.folder, f".waiting-{args.name}")
+    try:
+        reserve_waiting(args, marker)
+    finally:
+        try:
+            os.remove(marker)
+        except OSError:
+            pass
+
+
+def reserve_waiting(args, marker):
     os.makedirs(args.folder, exist_ok=True)
     total = args.total if args.total else meminfo()["MemTotal"]
     if (args.tail is None) != (args.after is None):
@@ -138,7 +176,9 @@ def reserve(args):
             booked = sum(entry["gb"] for entry in held.values())
             available = meminfo()["MemAvailable"]
             # memory that booked runs have not yet taken is still available, so it is counted once
-            if booked + args.gb <= total - RESERVE_GB and available >= args.gb:
+            ahead = waiting(args.folder) if args.polite else []
+            leave = args.leave if args.polite else 0.0
+            if booked + args.gb <= total - RESERVE_GB and available >= args.gb + leave and not ahead:
                 entry = {"gb": args.gb, "owner": args.owner, "since": time.time()}
                 tail = ""
                 if args.tail is not None:
@@ -153,9 +193,13 @@ def reserve(args):
             os.close(descriptor)
             os.remove(lock)
         if not said:
+            yields = f", yielding to {ahead}" if ahead else ""
             print(f"memory: {args.name} waits for {args.gb} GB ({booked:.1f} GB booked by {sorted(held)}, "
-                  f"{available:.1f} GB available)", flush=True)
+                  f"{available:.1f} GB available{yields})", flush=True)
             said = True
+            if not args.polite:
+                with open(marker, "w") as handle:
+                    json.dump({"owner": args.owner, "since": time.time()}, handle)
         if time.time() > deadline:
             sys.exit(f"memory: {args.name} waited {args.timeout} s for {args.gb} GB")
         time.sleep(10)
@@ -183,6 +227,8 @@ def main():
     one.add_argument("--total", type=float, default=0.0)
     one.add_argument("--tail", type=float, default=None)
     one.add_argument("--after", type=float, default=None)
+    one.add_argument("--polite", action="store_true")
+    one.add_argument("--leave", type=float, default=0.0)
     one = sub.add_parser("release")
     one.add_argument("name")
     one.add_argument("--folder", default="build/memory")
