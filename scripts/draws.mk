@@ -49,11 +49,16 @@ define draw_run
 	    wait $$run || status=$$?; wait $$watch || true; \
 	    python3 scripts/memory.py release draw-$(2)-$(1)-seed$(3) --folder $(DRAWS_MEMORY_FOLDER); \
 	    echo "$(1) $(2) seed $(3): $$(grep -E '^SIGNOFF ' $@.part || echo 'no verdict') (exit $$status, $$(date +%H:%M:%S))"; \
-	    [ $$status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' $@.part; } && mv $@.part $@
+	    [ $$status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' $@.part; } && $(5) mv $@.part $@
 endef
 
+# a draw of the check of the drawing keeps the list of its windows and drops the window files
+draw_windows = python3 scripts/draws.py windows $(basename $@) > $(basename $@).windows && \
+  rm -f $(basename $@)/drc/window*.gds &&
+
 $(DRAWS_BUILD)/drc/%.log:
-	$(call draw_run,$(firstword $(subst -seed, ,$*)),drc,$(lastword $(subst -seed, ,$*)),$(DRAW_GB_$(call draw_level,$*)_drc))
+	$(call draw_run,$(firstword $(subst -seed, ,$*)),drc,$(lastword $(subst -seed, ,$*)),$(DRAW_GB_$(call draw_level,$*)_drc),\
+	  $(draw_windows))
 
 $(DRAWS_BUILD)/mutants/%.log: $(RANGE_BUILD)/patched.txt
 	$(call draw_run,$(firstword $(subst -seed, ,$*)),mutants,$(lastword $(subst -seed, ,$*)),$(DRAW_GB_$(call draw_level,$*)_mutants))
@@ -62,8 +67,11 @@ $(DRAWS_BUILD)/mutants/%.log: $(RANGE_BUILD)/patched.txt
 draws-runs:
 	@$(MAKE) --no-print-directory -k -j $(DRAWS_PARALLEL) $(DRAW_RUNS)
 
+# the default draws are the whole sign-off's runs (DRAWS_DEFAULT)
+DRAWS_DEFAULT ?= build/signoff
+
 draws-summary:
-	python3 scripts/draws.py summary $(DRAWS_BUILD) --default build/signoff --seeds $(DRAW_SEEDS) \
+	python3 scripts/draws.py summary $(DRAWS_BUILD) --default $(DRAWS_DEFAULT) --seeds $(DRAW_SEEDS) \
 	  --mutant-seed $(MUTANT_SEED) --drc $(foreach config,$(DRAW_CONFIGS),$(config)=$(SIGNOFF_RUN_$(config))) \
 	  --mutants $(MUTANT_CONFIGS) | tee $(DRAWS_BUILD)/summary.txt; exit $${PIPESTATUS[0]}
 
