@@ -512,6 +512,61 @@ yet, or has not passed, is marked open.
      - passes: 117 of 117 items on the 1.1 GHz base top, and 54 of 54
        summaries of both grades' own checks, the scan shift of all eight
        levels among them
+   * - GR-13
+     - Every release rested on sign-off's default draw of its sampled checks:
+       the check of the drawing runs the kit's deck on 36 of 168 windows of a
+       lane and 308 of 1,536 of a top, and the mutant check on one draw of 50
+       mutants.
+     - medium
+     - Second draws: the check of the drawing with seeds 1 and 2 on all eight
+       layouts, the mutant check with seed 7 on the four RTL configurations
+       (``make draws``), each window placed and each die's coverage recorded;
+       a new survivor gets a test where an unlocked file can take one, or is
+       listed with its reason.
+     - ``make draws`` beside the run of record; ``make check-draws-faults``
+       (run record Release 1.6)
+     - passes: 0 markers in the 16 new draws; with the default draw, 76 to
+       79 of a lane's 168 windows and 560 to 566 of a top's 1,536 checked;
+       mutants 29, 30, 27 and 28 of 30 and 20 of 20 caught; new survivors
+       listed with their reasons; the project's window placement failed on
+       one window in three draws (listed miss, placed in the record by the
+       extent of the upper vias)
+   * - GR-14
+     - The README's picture of the top draws the channels and the south strip
+       solid black, so the top's own cells, the spine and the pin strip cannot
+       be seen.
+     - low
+     - ``make picture-top`` draws the top's cells by kind, as the lane's and
+       the range top's pictures do.
+     - The picture from the run of record's base top (run record Release 1.6)
+     - done: lanes, the channels' and the pin strip's cells, spares and pins
+       at 2 pixels a micron
+   * - GR-15
+     - The ``[frozen]`` comment of ``wfe_top_range_g1100`` says that its grid
+       layers are held to the 1.0 GHz base top's, while the table starts from
+       the 1.1 GHz base top's final DEF.
+     - low
+     - The comment and the reason say that it compares with the 1.1 GHz base
+       top, whose own table compares the same layers with the 1.0 GHz base
+       top's, and that both pass in the same sign-off.
+     - Sign-off's frozen check in the run of record (run record Release 1.6)
+     - passes: 7 of 7 items on each of the three tops, 0 changes on V7, M8,
+       V8 and M9
+   * - GR-16
+     - Release 1.5's run of record was not one clean pass (one own check
+       passed only after a fix and a second run), and the hand-off commit was
+       not the run's commit.
+     - medium
+     - One ``make signoff`` at the release commit in a fresh clone with an
+       empty build folder, with nothing run again; the hand-off from that run's
+       build at the same commit; later commits change only records and
+       documents.
+     - ``make signoff``, ``make handoff``, ``make handoff-check`` at a734e03
+       (run record Release 1.6)
+     - passes: SIGNOFF PASS for all eight with the release bars, layouts 20 of
+       20 and 28 of 28, own checks 54 of 54, both sum powers, in one run
+       (08:56 to 13:10); hand-off 256 of 256 files; figures equal to release
+       1.5's
    * - ER-4
      - A change of the top after the base layers are committed has no stage:
        its 512 spare cells a revision cannot be used.

@@ -297,59 +297,59 @@ Hand-off
      - base
      - lane
      - ``wfe_lane-base``
-     - 3084c1b
+     - a734e03
    * - ``build/handoff/top``
      - 1.0 GHz
      - base
      - top
      - ``wfe_top-base``
-     - 3084c1b
+     - a734e03
    * - ``build/handoff/lane_range``
      - 1.0 GHz
      - range
      - lane
      - ``wfe_lane-range``
-     - 3084c1b
+     - a734e03
    * - ``build/handoff/top_range``
      - 1.0 GHz
      - range
      - top
      - ``wfe_top-range``
-     - 3084c1b
+     - a734e03
    * - ``build/handoff/lane_g1100``
      - 1.1 GHz
      - base
      - lane
      - ``wfe_lane_g1100-base``
-     - 3084c1b
+     - a734e03
    * - ``build/handoff/top_g1100``
      - 1.1 GHz
      - base
      - top
      - ``wfe_top_g1100-base``
-     - 3084c1b
+     - a734e03
    * - ``build/handoff/lane_range_g1100``
      - 1.1 GHz
      - range
      - lane
      - ``wfe_lane_g1100-range``
-     - 3084c1b
+     - a734e03
    * - ``build/handoff/top_range_g1100``
      - 1.1 GHz
      - range
      - top
      - ``wfe_top_g1100-range``
-     - 3084c1b
+     - a734e03
 
 ``make handoff``, run after ``make signoff`` in the same build, writes one
 folder for each of the eight configurations, from the layouts and sign-off
 reports of that run. All eight come from one run of record: ``make signoff``
-in a fresh clone with an empty build folder at 3084c1b (release 1.5; run
-record Release 1.5), which signs off every configuration with sign-off's
-release bars. ``make handoff`` wrote them at 7ba7ecd in the same clone and
-build; that commit changes only the build of the scan check's bench, which
-is no input of any hand-off file. The commit column names the commit whose
-run built and signed off each layout.
+in a fresh clone with an empty build folder at a734e03 (release 1.6; run
+record Release 1.6), which signs off every configuration with sign-off's
+release bars and runs every own check in the same pass. ``make handoff``
+wrote them at the same commit in the same clone and build. The commit column
+names the commit whose run built and signed off each layout; later commits
+change only records and documents.
 
 Each folder holds the final database and DEF, GDS, abstract LEF, Liberty at
 SS, TT and FF (each corner's view written in a session with only that corner
@@ -360,8 +360,8 @@ FF in both modes, the drop report of each supply net, the sign-off report
 (``*_signoff.json``: verdict, figures and every check's items) and a
 SHA256SUMS file. ``build/handoff/handoff.sha256`` lists every file of the
 eight folders with its SHA-256, written by ``scripts/handoff_sums.py``; the
-copy of record is committed as ``runs/release15_handoff.sha256``, and
-``grep -v '^#' runs/release15_handoff.sha256 | sha256sum -c``, run in the
+copy of record is committed as ``runs/release16_handoff.sha256``, and
+``grep -v '^#' runs/release16_handoff.sha256 | sha256sum -c``, run in the
 received folder, confirms what arrived. A lane folder goes with the top folder
 of the same grade and revision, never with another.
 

@@ -398,6 +398,18 @@ record's table.
      - 0
      - 49.90% and 54.50%; 50.30% and 54.81%
 
+   * - `release16`_ (release 1.6, run of record in one pass; second draws of sign-off's sampled checks)
+     - a734e03
+     - both grades, all four levels
+     - whole sign-off: SIGNOFF PASS for all eight; every layout equal to its record; every own check and
+       both sum powers passed in the same run; hand-off at the same commit
+     - +94.0, +104.4, +97.5, +93.1; +8.9, +64.0, +25.3, +72.1
+     - 0
+     - +8.7, +9.2, +10.9, +9.5; +10.9, +8.7, +8.7, +8.1
+     - 0
+     - 0 (default draw and seeds 1 and 2)
+     - 49.90% and 54.50%; 50.30% and 54.81%
+
 .. _lane_deque_depth: lane_deque_depth.rst
 .. _lane_outline: lane_outline.rst
 .. _lane_routing: lane_routing.rst
@@ -418,3 +430,4 @@ record's table.
 .. _grade_1100: grade_1100.rst
 .. _release14: release14.rst
 .. _release15: release15.rst
+.. _release16: release16.rst

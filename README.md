@@ -9,15 +9,15 @@ of one hardened lane partition, `wfe_lane`, and 64 frame-buffer macros, built in
 and 1.1 GHz at SS, 0.63 V, 100 C, each in both revisions on the same outlines, pins, macro places and power
 grid.
 
-![The 1.0 GHz base top of release 1.5's run at 3084c1b, drawn by make picture-top: eight lanes in two rows over the pin strip on the south edge, the channels between them](doc/figures/top.png)
+![The 1.0 GHz base top of release 1.6's run of record at a734e03, drawn by make picture-top with its cells by kind: the eight lanes (green) in two rows, the channels between them with the spine's cells, and the pin strip along the south edge with its logic (grey), flops (blue), hold cells (orange), clock cells (red), spare groups (teal) and the pins (purple)](doc/figures/top.png)
 
 ## Targets and results
 
-Every figure comes from release 1.5's run of record, `make signoff` in a fresh clone with an empty build
-folder at 3084c1b (run record [Release 1.5](runs/release15.rst)), which signs off all eight configurations with sign-off's release
-bars and runs every own check of both grades; the 1.1 GHz base top's scan chains are from the own checks'
-run again at 7ba7ecd in the same clone and build (Status). Each cell gives the 1.0 GHz grade, then the
-1.1 GHz grade; limits and goals are each grade's. Slack is in ps, the worse of both modes.
+Every figure comes from release 1.6's run of record, `make signoff` in a fresh clone with an empty build
+folder at a734e03 (run record [Release 1.6](runs/release16.rst)), which signs off all eight configurations
+with sign-off's release bars and runs every own check and both all-lanes powers of both grades in one pass.
+Each cell gives the 1.0 GHz grade, then the 1.1 GHz grade; limits and goals are each grade's. Slack is in
+ps, the worse of both modes.
 
 | Target | Limit | Base lane | Base top | Range lane | Range top |
 |---|---|---|---|---|---|
@@ -67,25 +67,30 @@ changes are patches in `eco/range/`, applied by make to a copy under `build/rang
 
 ## Status
 
-Closed: both revisions of both grades at both levels. Release 1.5's run of record gives SIGNOFF PASS
-with the release bars for all eight configurations, and shows every layout equal by checksum to the files
-recorded when it was released (release 1.2's for the 1.0 GHz base lane, base top and range lane, release
-1.4's for the rest), so the release changes no RTL, constraint or layout. Every own check of both grades
-passed in that run but one, the 1.1 GHz base top's scan shift check, whose bench did not build because the
-simulator's parallel build raced with itself; after the fix at 7ba7ecd the own checks of both grades ran
-again in the same clone and build and passed in full, 54 of 54 summaries. `signoff/pending` is empty. The
-hand-off folders of all eight configurations were written at 7ba7ecd from that run's build, and
-`runs/release15_handoff.sha256` lists every file with its checksum. This release fixes three weaknesses
-of release 1.4: its evidence was stitched from several runs, the all-lanes SUM power of the new range tops
-had not been run, and a top's sign-off peaked above its memory reservation.
+Closed: both revisions of both grades at both levels. Release 1.6's run of record, `make signoff` in a
+fresh clone with an empty build folder at a734e03 (08:56 to 13:10), was one clean pass: SIGNOFF PASS with
+the release bars for all eight configurations, every layout equal by checksum to the files recorded when
+it was released (release 1.2's for the 1.0 GHz base lane, base top and range lane, release 1.4's for the
+rest), every own check of both grades (54 of 54 summaries) and both all-lanes SUM powers, with nothing
+run again. `make handoff` and `make handoff-check` ran at the same commit from that run's build (256 of
+256 files, `runs/release16_handoff.sha256`). The release is handed over at the commit that records it;
+the commits after a734e03 change only run records, this README, the design review, the integration notes
+and the top's picture. `signoff/pending` is empty. The release changes no RTL, constraint, testbench,
+case or layout.
+
+Second draws of sign-off's sampled checks, beside the run: the check of the drawing with seeds 1 and 2 on
+all eight layouts found no marker, and the default and both new draws together checked 76 to 79 of a
+lane's 168 windows and 560 to 566 of a top's 1,536 (nearly all of the pin strip's); the mutant check with
+seed 7 passed its bars on all four RTL configurations, and its new survivors are listed with their
+reasons in the run record.
 
 Open: the frame-buffer macros' own characterisation (their timing view is typical-only), and approval of
 the range revision's null and overflow rules. The trial changes of the metal-only stage belong to neither
-revision and are not delivered. Releases 1.0 (d0e282b), 1.1 (21516b7), 1.2 (5845731), 1.3 (792ec2a) and
-1.4 (d40f166) stay at their commits. Release 1.5's run built release 1.2's and 1.4's layouts from its own
-commit and found them equal; the releases themselves were not rebuilt from their commits here. Their tables
-and status are kept in [Release tables and status as the README held them at release
-1.4](runs/readme_release14.md).
+revision and are not delivered. Releases 1.0 (d0e282b), 1.1 (21516b7), 1.2 (5845731), 1.3 (792ec2a),
+1.4 (d40f166) and 1.5 (3084c1b, run of record; 97e441f, hand-off) stay at their commits; they were not
+rebuilt from their commits here. Their tables and status up to release 1.4 are kept in [Release tables and
+status as the README held them at release 1.4](runs/readme_release14.md), and release 1.5's in its run
+record.
 
 ## Known weaknesses
 
@@ -108,14 +113,26 @@ Each is listed with its reason; the run records give the detail.
   change of the result pins is timed at that grade first. The lane trial's edit names loads by the
   release layout's net names. The flow places no metal fill. The trial changes' sign-off runs of release
   1.4 ran in the working build, not in a release clone.
-- Sign-off's check of the drawing runs the kit's deck on sampled windows of each die (a seed draws
-  others), not on the whole GDS.
+- Sign-off's check of the drawing runs the kit's deck on sampled windows of each die, not on the whole
+  GDS. The default draw and two more (seeds 1 and 2) together checked 45 to 47% of each lane's windows and
+  about 37% of each top's (the top's pin strip nearly whole, the lanes' area under it sparsely), with no
+  marker; the rest of each die has not been checked by the deck.
+- `make draws` fails: the project's placement of a sampled window (`scripts/draws.py windows`, by the
+  window that holds most of the cut's vias) could not place one window in each of three lanes' seed-2
+  draws, where a column of cells at the window's edge holds more vias than the window. The record places
+  those three by the extent of their upper vias (`runs/release16_draws.py`); the script's rule is not yet
+  fixed, since commits after the run of record change only records and documents.
 - Sign-off's frozen check holds only the grid's layers above the top's signal routing (V7 to M9); the
   grid on M7 and below and the lanes' places rest on the project's floorplan comparison.
-- Release 1.5's run of record is not one clean pass either: the 1.1 GHz base top's scan shift check
-  failed there on its bench's build and passed when the own checks ran again at 7ba7ecd after the fix.
 - Memory reservations fall to their tails on a measured time profile; a run whose later phase grew past
   its tail would take the machine's 4 GB reserve.
-- Under backpressure the range revision stalls a little more often than the base. Mutant survivors
-  without a test that kills them are listed with their reasons in the release sign-off record; most
-  reasons are argued rather than proved.
+- Under backpressure the range revision stalls a little more often than the base.
+- Mutant survivors without a test that kills them are listed with their reasons in the run records
+  Release sign-off and Release 1.6; most reasons are argued rather than proved. Seed 7 left new survivors
+  that no unlocked file can test: a key bit that only range frames read (base lane), the scan clock in the
+  clock mux (a bench run in scan mode needs an entry in the locked design description), bit 27 of the
+  middle-beat counter (a group of 2^27 beats), and lane 4's key-slot shift pushed past the key, which is
+  listed without analysis.
+- The draws beside the run of record delayed it: draws that had started before the sign-off's runs
+  queued held their reservations to their end (a polite draw yields only before it starts), and the run
+  took 4 h 14 min against 3 h 37 min alone.
