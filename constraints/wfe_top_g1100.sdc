@@ -83,12 +83,15 @@ if {$mode ne "shift"} {
 
 # reset
 if {$mode ne "shift"} {
-  # rst_n asserts u_reset_sync asynchronously and its release is synchronized there, so the input keeps
-  # only a bound of one core cycle.
+  # rst_n reaches only the clear pins of u_reset_sync's two flops, which assert asynchronously and release
+  # after two edges. Through their clear arc it reaches only the D pins of the reset registers in u_reset, which
+  # gate s_axis_tready and every tvalid at the pins, so no port follows rst_n between clock edges; the input keeps
+  # a bound of one core cycle to those pins.
   set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 }
 if {$mode eq "func"} {
-  # The release is synchronized in u_reset_sync, so the input has no hold check.
+  # The release is synchronized in u_reset_sync and the assertion is taken by the reset registers, so the
+  # input has no hold check.
   set_false_path -hold -from [get_ports rst_n]
 }
 

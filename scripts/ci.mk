@@ -24,6 +24,9 @@ ci: ci-function ci-function-range-lane sim sim-park-bound-fault sim-range sim-ra
 # bad inputs of the spare, base-layer and abstract checks, on small cases
 ci: check-faults-quick
 
+# reset from X and resets in mid-traffic on the RTL of both revisions, and the check's bad input
+ci: check-reset-x-ci
+
 # Memory: each sign-off run starts only once the machine holds its reservation beside the runs already started
 # (flow/memory.cfg: its measured peak with a margin, and after a stated time its tail), and its own peak and run
 # time are measured from beside it into MEMORY_BUILD.

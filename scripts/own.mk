@@ -6,7 +6,7 @@ TOP_BUILD ?= build/top
 TOP_LANE_LEF ?= $(TOP_BUILD)/wfe_lane.lef
 OWN_RTL ?= rtl
 
-.PHONY: own-checks own-checks-range own-faults check-scan check-reset-x check-flat-timing check-vt-share check-ir-share \
+.PHONY: own-checks own-checks-range own-faults check-scan check-reset-x check-reset-x-ci check-flat-timing check-vt-share check-ir-share \
   check-hold-cells
 
 # $(call own_judge,REPORT,COMMAND) runs a check into its report, shows it and fails on any FAIL or a missing count
@@ -63,6 +63,19 @@ reset_x = printf '%s\n' $(call RESET_X_RTL,$(1)) macros/fakeregfile_128x64.sv sc
 check-reset-x:
 	@mkdir -p $(OWN_BUILD)/reset_x
 	$(call own_judge,$(OWN_BUILD)/reset_x/report.txt,$(call reset_x,$(OWN_RTL),$(OWN_BUILD)/reset_x))
+
+# The reset check on the RTL of both revisions, and on its bad input of the pins gated between clock edges; CI
+# runs it, since it needs no layout.
+RESET_X_CI_BUILD = build/own_ci
+
+check-reset-x-ci: rtl-range
+	$(MAKE) --no-print-directory check-reset-x OWN_BUILD=$(RESET_X_CI_BUILD)/base
+	$(MAKE) --no-print-directory check-reset-x OWN_BUILD=$(RESET_X_CI_BUILD)/range OWN_RTL=$(RANGE_BUILD)/rtl
+	@rm -rf $(RESET_X_CI_BUILD)/faults/reset_x && mkdir -p $(RESET_X_CI_BUILD)/faults/reset_x && \
+	  cp -r rtl $(RESET_X_CI_BUILD)/faults/reset_x/rtl
+	@patch -s -p1 -d $(RESET_X_CI_BUILD)/faults/reset_x < $(OWN_CASES)/reset_x_async_pins.patch
+	$(call own_fault,reset_x_async_pins,pins-between-edges,\
+	  $(call reset_x,$(RESET_X_CI_BUILD)/faults/reset_x/rtl,$(RESET_X_CI_BUILD)/faults/reset_x))
 
 # flat timing of the top with the eight lanes, from both levels' final netlists and parasitics
 FLAT_LANE_NETLIST ?= $(LANE_BUILD)/final.v
@@ -164,6 +177,10 @@ own-faults: $(OWN_BUILD)/scan/wfe_lane.v $(OWN_BUILD)/flat/wfe_lane.v $(OWN_BUIL
 	@rm -rf $(OWN_BUILD)/faults/reset_x/rtl && cp -r rtl $(OWN_BUILD)/faults/reset_x/rtl
 	@patch -s -p1 -d $(OWN_BUILD)/faults/reset_x < $(OWN_CASES)/reset_x_config_gate.patch
 	$(call own_fault,reset_x_config_gate,u_lane0.hold_req,\
+	  $(call reset_x,$(OWN_BUILD)/faults/reset_x/rtl,$(OWN_BUILD)/faults/reset_x))
+	@rm -rf $(OWN_BUILD)/faults/reset_x/rtl && cp -r rtl $(OWN_BUILD)/faults/reset_x/rtl
+	@patch -s -p1 -d $(OWN_BUILD)/faults/reset_x < $(OWN_CASES)/reset_x_async_pins.patch
+	$(call own_fault,reset_x_async_pins,pins-between-edges,\
 	  $(call reset_x,$(OWN_BUILD)/faults/reset_x/rtl,$(OWN_BUILD)/faults/reset_x))
 	@sed -f $(OWN_CASES)/flat_timing_500ps.sed $(TOP_SDC) > $(OWN_BUILD)/faults/wfe_top_500ps.sdc
 	$(call own_fault,flat_timing_500ps,func-ss-setup,$(call flat_timing,func,$(OWN_BUILD)/faults/wfe_top_500ps.sdc))

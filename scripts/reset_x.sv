@@ -11,6 +11,11 @@ module reset_x;
   localparam int RUN_CYCLES = 400;
   localparam int MIN_BEATS = 100;
   localparam int MIN_RESULTS = 20;
+  // resets in mid-traffic: the cycles of full-rate traffic before each fall of rst_n and after the last release,
+  // and the points of the cycle, in ns after a rising edge of clk, at which rst_n falls
+  localparam int FULL_RATE_CYCLES = 60;
+  localparam int RESETS = 3;
+  localparam realtime FALL_AT [RESETS] = '{0.185, 0.5, 0.93};
 
   localparam int SIGNALS = 2 + 6 * LANES;
 
@@ -99,12 +104,22 @@ module reset_x;
   // Beat n is a configuration beat at 5 and 60 (the first rows run under the reset word), ends a query
   // just before each of them and at 120, and carries three rows there. Partitions change every seven
   // rows and peer groups every three.
+  // Beat full_rate_config, the first of the resets in mid-traffic, sets COUNT over a running frame in every lane,
+  // so that every stream returns a result beat in every cycle.
+  int full_rate_config = -1;
+
   task automatic make_beat(int beat);
     logic [WORD_W-1:0] low_word;
     logic [WORD_W-1:0] high_word;
     s_tdata = '0;
     s_tlast = 1'b0;
-    if (beat == 5 || beat == 60) begin
+    if (beat == full_rate_config) begin
+      s_tuser = 5'b00001;
+      for (int slot = 0; slot < ROWS; slot++) begin
+        s_tdata[128*slot+32 +: 4] = FN_COUNT;
+        s_tdata[128*slot+80 +: 4] = FN_COUNT;
+      end
+    end else if (beat == 5 || beat == 60) begin
       s_tuser = 5'b00001;
       for (int slot = 0; slot < ROWS; slot++) begin
         low_word = lane_word(2 * slot, (beat == 60) ? 1 : 0);
@@ -159,6 +174,34 @@ module reset_x;
     end
   end
 
+  // No output may change between rising edges of clk, also when rst_n falls in mid-cycle (the interface
+  // specification, section Reset, and the integration notes' budgets of the ports as register outputs). Watched
+  // from the release of the first reset on; an output changes at an edge in the same time step as the edge.
+  realtime last_edge = -1.0;
+  int      between_edges = 0;
+  string   between_first = "";
+
+  always @(posedge clk) begin
+    last_edge = $realtime;
+  end
+
+  function automatic void watch(string name);
+    if (cycle >= 0 && $realtime != last_edge) begin
+      if (between_edges == 0) begin
+        between_first = $sformatf("%s at %0.3f ns, %0.3f ns after the edge at %0.3f ns", name, $realtime,
+                                  $realtime - last_edge, last_edge);
+      end
+      between_edges++;
+    end
+  endfunction
+
+  always @(s_tready) watch("s_axis_tready");
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_watch
+    always @(m_tvalid[lane]) watch($sformatf("m%0d_axis_tvalid", lane));
+    always @(m_tlast[lane] or m_tuser[lane] or m_tdata[lane]) watch($sformatf("m%0d_axis_tdata, tuser or tlast", lane));
+  end
+
   // traffic
   int beat = 0;
   int results [LANES];
@@ -181,21 +224,54 @@ module reset_x;
   end
 
   // The sender leaves a gap now and then, and each result stream drops tready at random and stream 3 for
-  // a long stretch, so that the lanes raise hold_req.
+  // a long stretch, so that the lanes raise hold_req. At full rate the sender offers a beat and every stream
+  // is ready in every cycle.
+  logic full_rate = 1'b0;
+
   always @(posedge clk) begin
     logic taken;
     taken = s_tvalid === 1'b1 && s_tready === 1'b1;
     #0.1;
     if (cycle >= 0 && (taken || s_tvalid !== 1'b1)) begin
-      s_tvalid = $urandom_range(0, 7) != 0;
+      s_tvalid = full_rate || $urandom_range(0, 7) != 0;
       make_beat(beat);
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      m_tready[lane] = (lane == 3 && cycle >= 150 && cycle < 190) ? 1'b0 : $urandom_range(0, 3) != 0;
+      m_tready[lane] = full_rate ? 1'b1
+                     : (lane == 3 && cycle >= 150 && cycle < 190) ? 1'b0 : $urandom_range(0, 3) != 0;
     end
   end
 
-  // X start, the minimum reset, then traffic
+  // s_axis_tready and every tvalid, each 1 or each 0
+  function automatic bit handshakes_are(logic value);
+    bit same;
+    same = s_tready === value;
+    for (int lane = 0; lane < LANES; lane++) begin
+      same &= m_tvalid[lane] === value;
+    end
+    return same;
+  endfunction
+
+  function automatic string handshakes();
+    string text;
+    text = $sformatf("s_axis_tready %b, tvalid", s_tready);
+    for (int lane = 0; lane < LANES; lane++) begin
+      text = {text, $sformatf(" %b", m_tvalid[lane])};
+    end
+    return text;
+  endfunction
+
+  // X start, the minimum reset, then traffic, then resets in mid-traffic
+  int    window_misses = 0;
+  string window_first = "";
+
+  task automatic window_miss(string what);
+    if (window_misses == 0) begin
+      window_first = $sformatf("%s at %0.3f ns (%s)", what, $realtime, handshakes());
+    end
+    window_misses++;
+  endtask
+
   initial begin
     int failures;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -207,6 +283,30 @@ module reset_x;
     #0.25 rst_n = 1'b1;
     for (cycle = 0; cycle < RUN_CYCLES; cycle++) begin
       @(posedge clk);
+    end
+
+    // Full-rate traffic, then rst_n falls between two edges while s_axis_tready and every tvalid are 1: they
+    // must be 0 within three edges and until the release, and 1 again after the next stretch of traffic.
+    full_rate = 1'b1;
+    full_rate_config = beat + 2;
+    for (int reset = 0; reset <= RESETS; reset++) begin
+      repeat (FULL_RATE_CYCLES) @(posedge clk);
+      if (reset == RESETS) begin
+        #0.6;
+        if (!handshakes_are(1'b1)) window_miss("not every handshake 1 after the last release");
+        break;
+      end
+      #(FALL_AT[reset]);
+      if (!handshakes_are(1'b1)) window_miss("not every handshake 1 before the fall of rst_n");
+      rst_n = 1'b0;
+      for (int edge_count = 1; edge_count <= RESET_CYCLES; edge_count++) begin
+        @(posedge clk);
+        #0.1;
+        if (edge_count >= 3 && !handshakes_are(1'b0)) begin
+          window_miss($sformatf("not every handshake 0 after edge %0d of the reset", edge_count));
+        end
+      end
+      #0.15 rst_n = 1'b1;
     end
     #0.2;
 
@@ -235,7 +335,22 @@ module reset_x;
         failures++;
       end
     end
-    $display("reset-x: %0d of %0d items pass", SIGNALS + 1 - failures, SIGNALS + 1);
+    if (between_edges == 0) begin
+      $display("PASS pins-between-edges: no output changed between rising edges of clk, from the first release on, %s",
+               $sformatf("with %0d falls of rst_n in mid-traffic", RESETS));
+    end else begin
+      $display("FAIL pins-between-edges: %0d output changes between rising edges of clk, the first %s", between_edges,
+               between_first);
+      failures++;
+    end
+    if (window_misses == 0) begin
+      $display("PASS reset-window: at %0d falls of rst_n in full-rate traffic, %s", RESETS,
+               "s_axis_tready and every tvalid were 1 before, 0 from the third edge to the release, and 1 again after");
+    end else begin
+      $display("FAIL reset-window: %0d misses, the first %s", window_misses, window_first);
+      failures++;
+    end
+    $display("reset-x: %0d of %0d items pass", SIGNALS + 3 - failures, SIGNALS + 3);
     if (failures != 0) begin
       $error("RESET-X FAIL");
     end else begin

@@ -42,7 +42,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# rst_n asserts asynchronously into the reset synchronizer, whose output is released on the muxed clock
+# rst_n asserts asynchronously into the reset synchronizer's two flops and nothing else; their output, released on
+# the muxed clock, feeds only the reset registers of u_reset, which gate s_axis_tready and every tvalid at the pins
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
