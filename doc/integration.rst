@@ -22,10 +22,12 @@ others catch up (for example to write the results of one input beat together,
 matched by tag) can stop the engine for good. The held stream fills its lane,
 the lane stops the whole engine, and the beat that would close the open group
 never arrives. Matching by tag is done behind storage that the writer drains
-independently for each stream.
+independently for each stream. Streams can drift by 2^16 beats or more, so a
+writer that matches by tag extends each stream's tag by counting its wraps.
 
-Any stream held at ``tready`` = 0 stops every stream and the ingress within a
-few cycles, because every hold in the engine is global.
+Any stream held at ``tready`` = 0 stops every stream and the ingress, because
+every hold in the engine is global. The number of beats that the ingress takes
+before it stops is free (interface specification, section Handshakes).
 
 Pins and edges
 ==============
@@ -99,9 +101,10 @@ Reset
 
 ``rst_n`` is active low. It asserts asynchronously into the block's reset
 synchronizer and is released in step with the muxed clock, so the integrator
-may drive it from any source. It must stay low for at least the minimum length
-of the specification, section Reset, with ``clk`` running, and that applies to
-the first reset after power-up too. The block has one clock domain in each
+may drive it from any source. Every output changes only at rising edges of the
+muxed clock, also when ``rst_n`` falls between them. It must stay low for at
+least the minimum length of the specification, section Reset, with ``clk``
+running, and that applies to the first reset after power-up too. The block has one clock domain in each
 mode and this one reset. While ``scan_mode`` is 1 the synchronizer is held
 released, so a reset has no effect in ``shift``. After shifting, a reset is
 needed before functional traffic, because shifting leaves every flop in an

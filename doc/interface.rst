@@ -282,8 +282,13 @@ any number of beats, because a lane that holds results for an open peer group
 goes on accepting beats while other lanes return theirs. If the writer held
 one stream back until another stream caught up, the held stream would fill its
 lane, stop the engine, and the beat that closes the open group would never
-arrive. A stream held at ``tready`` = 0 stops every stream within a few cycles,
-because every hold is global.
+arrive. A stream held at ``tready`` = 0 stops every stream and ``s_axis``,
+because every hold is global. The number of beats that ``s_axis`` takes before
+it stops is free: it depends on the held lane's frames and is not bounded while
+that lane's beats wait on an open peer group.
+
+After a hold a stream can leave empty cycles while the engine restarts (one in
+the range revision). No rate is promised under backpressure.
 
 Timing
 ======
@@ -318,13 +323,17 @@ specification, section Reset, with ``clk`` running.
 Within three edges after ``rst_n`` falls, ``s_axis_tready`` and every
 ``mN_axis_tvalid`` are 0. A beat that transfers on ``s_axis`` in that time is
 discarded. A result beat that transfers in that time is a correct result of a
-beat accepted before the reset. After that, ``s_axis_tready`` and every
+beat accepted before the reset. At power-up the three edges count from the
+first edge of ``clk``, and a result beat that transfers in them carries no
+meaning. After that, ``s_axis_tready`` and every
 ``mN_axis_tvalid`` stay 0 while ``rst_n`` is 0 and until the release has
 reached every lane. ``tdata``, ``tuser`` and ``tlast`` of a result stream carry
 no meaning while its ``tvalid`` is 0.
 
-``s_axis_tready`` rises within 8 edges after ``rst_n`` rises (the synchronizer,
-the distribution registers and the ``tready`` register take six). A beat
+``s_axis_tready`` rises within 8 edges after ``rst_n`` rises. It rises after
+the fourth edge: two synchronizer flops, the top's reset register and the
+ingress skid's ready register, at the edge at which each lane's own reset
+register releases. A beat
 offered in the first cycle in which ``s_axis_tready`` is 1 is accepted at the
 end of that cycle.
 

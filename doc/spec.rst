@@ -58,15 +58,18 @@ and rows with equal order keys within a partition must be contiguous, because
 boundaries are found by comparing each row with the row before it.
 
 A query ends with a beat that has ``tlast`` set. Within a query every row beat
-is full except the last, whose valid rows are packed from slot 0. A last beat
-therefore holds valid rows in slots 0 to k for some k, or no valid row at all.
+without ``tlast`` is full, also before a configuration beat. Only the beat with
+``tlast`` may be partial, with its valid rows packed from slot 0: it holds
+valid rows in slots 0 to k for some k, or no valid row at all.
 Every row beat takes four row positions in each lane whatever its row-valid
 bits, so each query starts at a row position that is a multiple of four.
 
-A row beat that breaks this rule is a protocol error of the sender. The results
-of the query that contains it are then unspecified, the engine keeps running,
-and the query that starts after the next ``tlast`` or configuration beat is
-evaluated correctly.
+A row beat that breaks this rule is a protocol error of the sender. The
+results, inexact bits and row-valid bits of that query's result beats are then
+unspecified. Each row beat still gives one result beat, with its tag,
+configuration-error bit and ``tlast``. The engine keeps running, and the query
+that starts after the next ``tlast`` or configuration beat is evaluated
+correctly.
 
 Boundaries
 ----------
@@ -114,7 +117,8 @@ of invalid rows are 0.
 The eight streams are independent. A lane that holds results for an open peer
 group falls behind the other lanes by any number of beats, and no order
 between streams is guaranteed. Results of one input beat are matched across
-lanes by their tag.
+lanes by their tag. Streams can drift by 2^16 beats or more, so a writer that
+matches by tag extends each stream's tag by counting its wraps.
 
 Functions and frames
 ====================
@@ -489,8 +493,10 @@ A reset in mid-traffic discards every beat in flight and every held result. The
 frame buffer is not cleared, and it need not be, because the first row after
 reset starts a partition and no frame reaches back past its partition start.
 ``s_axis_tready`` and every result ``tvalid`` stay 0 until the release has
-reached every lane. In ``shift`` the synchronizer's output is held released by
-``scan_mode``, so that shifting does not clear the chains.
+reached every lane. The distribution registers gate them at the pins, so they
+fall at the first edge after ``rst_n`` falls and, like every output, change
+only at rising edges of ``clk``. In ``shift`` the synchronizer's output is held
+released by ``scan_mode``, so that shifting does not clear the chains.
 
 ``rst_n`` must be held low for at least 16 cycles of ``clk``, with ``clk``
 running. The minimum is the depth that the reset and the beats it discards
@@ -1231,8 +1237,10 @@ Kind 3 frames
 Kind 3 needs the rows of each partition in ascending order of their order
 keys, compared as signed 32-bit numbers as in the base revision. The engine
 does not check the order. A partition whose keys fall anywhere gives
-unspecified results for its query, the engine keeps running, and every head
-walk still ends within the bound of section Head walk.
+unspecified results and inexact bits, for its query, in the lanes that run
+kind 3 SUM, COUNT, MIN or MAX. Every other field and lane is as specified. The
+engine keeps running, and every head walk still ends within the bound of
+section Head walk.
 
 Row r lies in a partition that starts at row s, has order key k(r), and its
 lane's word has offset d. The threshold of r is t(r) = k(r) - d, computed as a
