@@ -79,21 +79,22 @@ G1000_LAYOUTS = final-lane views-lane final-top gds-top final-lane-range views-l
 layouts-g1000:
 	$(MAKE) --no-print-directory $(G1000_LAYOUTS)
 
-# The 1.0 GHz base lane, base top and range lane are release 1.2's (runs/release12_layouts.sha256, whose range top
-# is no longer built); the 1.0 GHz range top and the 1.1 GHz grade's four levels are release 1.4's
-# (runs/release14_layouts.sha256).
+# The 1.0 GHz base lane and range lane are release 1.2's (runs/release12_layouts.sha256, whose tops are no longer
+# built), the 1.1 GHz lanes release 1.4's (runs/release14_layouts.sha256), and the four tops release 1.7's
+# (runs/release17_layouts.sha256, written by scripts/layout_hashes.py write from the tops' final DEF, GDS, netlist
+# and parasitics).
+LAYOUT_TABLES = release12 release14 release17
+LAYOUT_FOLDERS_release12 = build/lane build/lane_range
+LAYOUT_FOLDERS_release14 = build/lane_g1100 build/lane_range_g1100
+LAYOUT_FOLDERS_release17 = build/top build/top_range build/top_g1100 build/top_range_g1100
+
 check-layouts:
 	@mkdir -p build/checks
 	@status=0; \
-	  python3 scripts/layout_hashes.py check runs/release12_layouts.sha256 build/lane build/lane_range build/top \
-	    > build/checks/layouts_release12.txt 2>&1 || status=1; \
-	  cat build/checks/layouts_release12.txt; \
-	  python3 scripts/layout_hashes.py check runs/release14_layouts.sha256 \
-	    > build/checks/layouts_release14.txt 2>&1 || status=1; \
-	  cat build/checks/layouts_release14.txt; \
-	  for table in release12 release14; do \
-	    grep -q -E '^\S+: [0-9]+ of [0-9]+ items pass$$' build/checks/layouts_$$table.txt || status=1; \
-	  done; \
+	  $(foreach table,$(LAYOUT_TABLES),python3 scripts/layout_hashes.py check runs/$(table)_layouts.sha256 \
+	    $(LAYOUT_FOLDERS_$(table)) > build/checks/layouts_$(table).txt 2>&1 || status=1; \
+	    cat build/checks/layouts_$(table).txt; \
+	    grep -q -E '^\S+: [0-9]+ of [0-9]+ items pass$$' build/checks/layouts_$(table).txt || status=1;) \
 	  [ $$status -eq 0 ] && echo "check-layouts: passed" || echo "check-layouts: failed"; exit $$status
 
 # One configuration's sign-off, with its output in LEVELS_BUILD/CONFIG.log and its exit status in

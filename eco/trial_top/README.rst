@@ -6,6 +6,11 @@ is low. It belongs to neither revision and no release carries it. It starts from
 consists of the two patches in this folder, which ``make rtl-trial-top`` applies to copies of the RTL and
 the testbench in ``build/trial_top/src``, and of the gate-level edit described below.
 
+The trial is written against release 1.6's RTL and tops, on which ``rtl.patch`` and the edit apply: it runs
+at commit c3e5ab8 (``make trial-top`` there, from a build of that commit). The current RTL gates each
+``mN_axis_tvalid`` with its lane's reset register in place of ``rst_sync_n``, so ``rtl.patch`` does not
+apply to it, and the trial is neither run nor checked on the current tops.
+
 Change
 ------
 
