@@ -567,6 +567,22 @@ yet, or has not passed, is marked open.
        20 and 28 of 28, own checks 54 of 54, both sum powers, in one run
        (08:56 to 13:10); hand-off 256 of 256 files; figures equal to release
        1.5's
+   * - GR-17
+     - ``s_axis_tready`` and every ``mN_axis_tvalid`` were gated at the pins
+       by the reset synchronizer's output, which ``rst_n`` clears
+       asynchronously, so they fell between clock edges when ``rst_n`` fell
+       in mid-cycle, though the ports are budgeted as register outputs.
+     - high
+     - The reset registers ``rst_core_n`` and ``rst_lane_n[N]`` gate them
+       (34da3b4); the four tops laid out again.
+     - The own reset check's items ``pins-between-edges`` and
+       ``reset-window``, three falls of ``rst_n`` in full-rate traffic on both
+       revisions' RTL, and its bad input, the old gating (``make
+       check-reset-x-ci``, in CI); ``make signoff`` at 83e87fc (run record
+       Release 1.7)
+     - passes: 53 of 53 items on both revisions; the old gating fails
+       ``pins-between-edges``; SIGNOFF PASS for all eight with the release
+       bars, the new tops equal to their records
    * - ER-4
      - A change of the top after the base layers are committed has no stage:
        its 512 spare cells a revision cannot be used.

@@ -300,55 +300,55 @@ Hand-off
      - base
      - lane
      - ``wfe_lane-base``
-     - a734e03
+     - 83e87fc
    * - ``build/handoff/top``
      - 1.0 GHz
      - base
      - top
      - ``wfe_top-base``
-     - a734e03
+     - 83e87fc
    * - ``build/handoff/lane_range``
      - 1.0 GHz
      - range
      - lane
      - ``wfe_lane-range``
-     - a734e03
+     - 83e87fc
    * - ``build/handoff/top_range``
      - 1.0 GHz
      - range
      - top
      - ``wfe_top-range``
-     - a734e03
+     - 83e87fc
    * - ``build/handoff/lane_g1100``
      - 1.1 GHz
      - base
      - lane
      - ``wfe_lane_g1100-base``
-     - a734e03
+     - 83e87fc
    * - ``build/handoff/top_g1100``
      - 1.1 GHz
      - base
      - top
      - ``wfe_top_g1100-base``
-     - a734e03
+     - 83e87fc
    * - ``build/handoff/lane_range_g1100``
      - 1.1 GHz
      - range
      - lane
      - ``wfe_lane_g1100-range``
-     - a734e03
+     - 83e87fc
    * - ``build/handoff/top_range_g1100``
      - 1.1 GHz
      - range
      - top
      - ``wfe_top_g1100-range``
-     - a734e03
+     - 83e87fc
 
 ``make handoff``, run after ``make signoff`` in the same build, writes one
 folder for each of the eight configurations, from the layouts and sign-off
 reports of that run. All eight come from one run of record: ``make signoff``
-in a fresh clone with an empty build folder at a734e03 (release 1.6; run
-record Release 1.6), which signs off every configuration with sign-off's
+in a fresh clone with an empty build folder at 83e87fc (release 1.7; run
+record Release 1.7), which signs off every configuration with sign-off's
 release bars and runs every own check in the same pass. ``make handoff``
 wrote them at the same commit in the same clone and build. The commit column
 names the commit whose run built and signed off each layout; later commits

@@ -409,6 +409,17 @@ record's table.
      - 0
      - 0 (default draw and seeds 1 and 2)
      - 49.90% and 54.50%; 50.30% and 54.81%
+   * - `release17`_ (release 1.7, handshakes gated by the reset registers; four tops laid out again)
+     - 83e87fc
+     - both grades, all four levels
+     - whole sign-off: SIGNOFF PASS for all eight; every layout equal to its record (the tops' new);
+       every own check and both sum powers passed in the same run; hand-off at the same commit
+     - +94.0, +123.9, +97.5, +81.8; +8.9, +55.3, +25.3, +48.8
+     - 0
+     - +8.7, +9.5, +10.9, +9.1; +10.9, +8.9, +8.7, +9.6
+     - 0
+     - 0 (default draw)
+     - 49.90% and 54.50%; 50.30% and 54.81%
 
 .. _lane_deque_depth: lane_deque_depth.rst
 .. _lane_outline: lane_outline.rst
@@ -431,3 +442,4 @@ record's table.
 .. _release14: release14.rst
 .. _release15: release15.rst
 .. _release16: release16.rst
+.. _release17: release17.rst

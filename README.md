@@ -9,12 +9,12 @@ of one hardened lane partition, `wfe_lane`, and 64 frame-buffer macros, built in
 and 1.1 GHz at SS, 0.63 V, 100 C, each in both revisions on the same outlines, pins, macro places and power
 grid.
 
-![The 1.0 GHz base top of release 1.6's run of record at a734e03, drawn by make picture-top with its cells by kind: the eight lanes (green) in two rows, the channels between them with the spine's cells, and the pin strip along the south edge with its logic (grey), flops (blue), hold cells (orange), clock cells (red), spare groups (teal) and the pins (purple)](doc/figures/top.png)
+![The 1.0 GHz base top of release 1.7's run of record at 83e87fc, drawn by make picture-top with its cells by kind: the eight lanes (green) in two rows, the channels between them with the spine's cells, and the pin strip along the south edge with its logic (grey), flops (blue), hold cells (orange), clock cells (red), spare groups (teal) and the pins (purple)](doc/figures/top.png)
 
 ## Targets and results
 
-Every figure comes from release 1.6's run of record, `make signoff` in a fresh clone with an empty build
-folder at a734e03 (run record [Release 1.6](runs/release16.rst)), which signs off all eight configurations
+Every figure comes from release 1.7's run of record, `make signoff` in a fresh clone with an empty build
+folder at 83e87fc (run record [Release 1.7](runs/release17.rst)), which signs off all eight configurations
 with sign-off's release bars and runs every own check and both all-lanes powers of both grades in one pass.
 Each cell gives the 1.0 GHz grade, then the 1.1 GHz grade; limits and goals are each grade's. Slack is in
 ps, the worse of both modes.
@@ -23,15 +23,15 @@ ps, the worse of both modes.
 |---|---|---|---|---|---|
 | Clock at SS, 0.63 V, 100 C | 1.0 ns / 0.909 ns | 1.0 / 0.909 ns | 1.0 / 0.909 ns | 1.0 / 0.909 ns | 1.0 / 0.909 ns |
 | Throughput and latency, ROWS frames | 1 beat per cycle, at most 15 cycles | 1.0, 11 / 1.0, 11 | 1.0, 11 / 1.0, 11 | 1.0, 11 / 1.0, 11 | 1.0, 11 / 1.0, 11 |
-| Setup slack at SS, both modes | at least 0 | +94.0 / +8.9 | +104.4 / +64.0 | +97.5 / +25.3 | +93.1 / +72.1 |
-| Hold slack at FF, both modes | at least 0 | +8.7 / +10.9 | +9.2 / +8.7 | +10.9 / +8.7 | +9.5 / +8.1 |
-| Flat timing, top with its eight lanes, both modes | at least 0 |  | setup +107.0 / +46.2, hold +10.1 / +10.1 |  | setup +96.3 / +19.7, hold +10.3 / +10.1 |
-| Power, workload run | goals: 48, 405, 50, 421 mW (1.0 GHz); 32, 275, 34, 290 mW (1.1 GHz) | 26.3 / 28.2 mW | 228.7 / 246.0 mW | 27.9 / 29.7 mW | 241.4 / 257.0 mW |
-| Power, every lane kind 1 SUM at one beat per cycle | none set (die budget) | 66.6 / 72.5 mW | 557.2 / 607.8 mW | 68.4 / 74.3 mW | 572.5 / 620.7 mW |
-| Static IR drop | lane 1.0%, top 2.0%, 3% together | 0.27% / 0.39% | 1.21% / 1.47% (together 1.49% / 1.80%) | 0.31% / 0.29% | 1.25% / 1.38% (together 1.56% / 1.67%) |
-| SLVT share | at most 28% of cells | 4.5% / 6.8% | 1.0% / 1.4% | 11.2% / 13.4% | 1.1% / 0.9% |
+| Setup slack at SS, both modes | at least 0 | +94.0 / +8.9 | +123.9 / +55.3 | +97.5 / +25.3 | +81.8 / +48.8 |
+| Hold slack at FF, both modes | at least 0 | +8.7 / +10.9 | +9.5 / +8.9 | +10.9 / +8.7 | +9.1 / +9.6 |
+| Flat timing, top with its eight lanes, both modes | at least 0 |  | setup +107.1 / +46.2, hold +10.1 / +10.1 |  | setup +96.3 / +19.7, hold +10.1 / +10.1 |
+| Power, workload run | goals: 48, 405, 50, 421 mW (1.0 GHz); 32, 275, 34, 290 mW (1.1 GHz) | 26.3 / 28.2 mW | 229.2 / 245.5 mW | 27.9 / 29.7 mW | 241.3 / 257.8 mW |
+| Power, every lane kind 1 SUM at one beat per cycle | none set (die budget) | 66.6 / 72.5 mW | 557.8 / 607.0 mW | 68.4 / 74.3 mW | 572.4 / 621.6 mW |
+| Static IR drop | lane 1.0%, top 2.0%, 3% together | 0.27% / 0.39% | 1.21% / 1.40% (together 1.48% / 1.72%) | 0.31% / 0.29% | 1.26% / 1.36% (together 1.58% / 1.66%) |
+| SLVT share | at most 28% of cells | 4.5% / 6.8% | 1.2% / 1.1% | 11.2% / 13.4% | 1.1% / 0.9% |
 | Utilization at the fixed lane outline | 55% with the range logic | 49.90% / 50.30% |  | 54.50% / 54.81% |  |
-| Hold delay cells | goals: 2,095, 2,277, 2,552, 2,393 | 1,610 / 2,078 | 1,579 / 2,049 | 1,880 / 2,191 | 1,681 / 1,665 |
+| Hold delay cells | goals: 2,095, 2,277, 2,552, 2,393 | 1,610 / 2,078 | 1,769 / 1,660 | 1,880 / 2,191 | 2,097 / 1,957 |
 | Spare cells, farthest logic cell from a group | 15 um (lane), 25 um (top) | 585 in 39 groups, 13.5 / 13.5 um | 512 in 35 groups, 23.9 / 23.9 um | 585 in 39 groups, 13.4 / 13.6 um | 512 in 35 groups, 23.9 / 23.9 um |
 | Scan chains | at most 800 flops a chain | 12 of 564 to 699 / 564 to 701 | 10 of 645 to 646 / same | 12 of 532 to 668 / 559 to 676 | 10 of 645 to 646 / same |
 | Outline, pins, lane and macro places, grid | equal to the 1.0 GHz base level's | 110.808 x 137.97 um / equal | 478.872 x 319.14 um / equal | equal / equal | equal / equal |
@@ -59,7 +59,7 @@ and the GDS merge, Verilator, Python 3 and GNU make.
     make sim             # every testbench run of the base revision in Verilator (sim-range: the range revision)
     make cases           # regenerate the test vectors from the reference model (cases-range for the range revision)
     make metal-eco       # a metal-only change: ECO_FROM (a final lane, or a top with ECO_LEVEL=top), ECO_EDIT, ECO_TO
-    make trial           # the trial changes on spares, with their checks (trial-top: the top's, on both grades)
+    make trial           # the lane's trial change on spares, with its checks (trial-top, the top's: at c3e5ab8)
     make power-sum       # all-lanes SUM power of the 1.0 GHz grade (power-sum-g1100: the 1.1 GHz grade)
 
 `build/` holds every result and may be a link to a folder elsewhere. The range revision's RTL and testbench
@@ -67,30 +67,30 @@ changes are patches in `eco/range/`, applied by make to a copy under `build/rang
 
 ## Status
 
-Closed: both revisions of both grades at both levels. Release 1.6's run of record, `make signoff` in a
-fresh clone with an empty build folder at a734e03 (08:56 to 13:10), was one clean pass: SIGNOFF PASS with
-the release bars for all eight configurations, every layout equal by checksum to the files recorded when
-it was released (release 1.2's for the 1.0 GHz base lane, base top and range lane, release 1.4's for the
-rest), every own check of both grades (54 of 54 summaries) and both all-lanes SUM powers, with nothing
-run again. `make handoff` and `make handoff-check` ran at the same commit from that run's build (256 of
-256 files, `runs/release16_handoff.sha256`). The release is handed over at the commit that records it;
-the commits after a734e03 change only run records, this README, the design review, the integration notes
-and the top's picture. `signoff/pending` is empty. The release changes no RTL, constraint, testbench,
-case or layout.
+Closed: both revisions of both grades at both levels. Release 1.7 gates `s_axis_tready` and every
+`mN_axis_tvalid` with the reset registers in place of the reset synchronizer's output, so that no output
+changes between clock edges when `rst_n` falls (design review GR-17), and lays out the four tops again;
+the lanes are unchanged. Its run of record, `make signoff` in a fresh clone with an empty build folder at
+83e87fc (21:12 to 00:58), was one clean pass: SIGNOFF PASS with the release bars for all eight
+configurations, every layout equal by checksum to its record (release 1.2's for the 1.0 GHz lanes, release
+1.4's for the 1.1 GHz lanes, release 1.7's for the four tops), every own check of both grades (54 of 54
+summaries) and both all-lanes SUM powers, with nothing run again. `make handoff` and `make handoff-check`
+ran at the same commit from that run's build (256 of 256 files, `runs/release17_handoff.sha256`). The
+commits after 83e87fc change only run records, this README, the design review, the integration notes and
+the top's picture. `signoff/pending` is empty.
 
-Second draws of sign-off's sampled checks, beside the run: the check of the drawing with seeds 1 and 2 on
-all eight layouts found no marker, and the default and both new draws together checked 76 to 79 of a
-lane's 168 windows and 560 to 566 of a top's 1,536 (nearly all of the pin strip's); the mutant check with
-seed 7 passed its bars on all four RTL configurations, and its new survivors are listed with their
-reasons in the run record.
+The project's own reset check drops `rst_n` at three points of the cycle in full-rate traffic and fails
+on any output change between edges; it fails on the old gating and passes on both revisions' RTL, and CI
+runs it. It lives in the own checks, since the bench and its list of runs are locked files.
 
 Open: the frame-buffer macros' own characterisation (their timing view is typical-only), and approval of
 the range revision's null and overflow rules. The trial changes of the metal-only stage belong to neither
-revision and are not delivered. Releases 1.0 (d0e282b), 1.1 (21516b7), 1.2 (5845731), 1.3 (792ec2a),
-1.4 (d40f166) and 1.5 (3084c1b, run of record; 97e441f, hand-off) stay at their commits; they were not
-rebuilt from their commits here. Their tables and status up to release 1.4 are kept in [Release tables and
-status as the README held them at release 1.4](runs/readme_release14.md), and release 1.5's in its run
-record.
+revision and are not delivered; the top's trial change runs at c3e5ab8, on release 1.6's tops, since its
+patch does not apply to the new gating. Releases 1.0 (d0e282b), 1.1 (21516b7), 1.2 (5845731), 1.3
+(792ec2a), 1.4 (d40f166), 1.5 (3084c1b, run of record; 97e441f, hand-off) and 1.6 (a734e03, run of record
+and hand-off; c3e5ab8, its record) stay at their commits; they were not rebuilt from their commits here.
+Their tables and status up to release 1.4 are kept in [Release tables and status as the README held them
+at release 1.4](runs/readme_release14.md), and those of releases 1.5 and 1.6 in their run records.
 
 ## Known weaknesses
 
@@ -109,14 +109,17 @@ Each is listed with its reason; the run records give the detail.
   `scan_mode` held the scan clock's term of the clock mux cancels; glitches on clocks and resets are not
   looked for there.
 - A lane's spare flops hang on free-running clock leaves about 100 ps ahead of the registers behind the
-  clock gates. At 1.1 GHz the top's trial change costs 14.7 ps of setup at sign-off (+49.3 ps), so a real
-  change of the result pins is timed at that grade first. The lane trial's edit names loads by the
+  clock gates. At 1.1 GHz the top's trial change cost 14.7 ps of setup at sign-off on release 1.4's top
+  (+49.3 ps), so a real change of the result pins is timed at that grade first; the trial runs at c3e5ab8
+  and has not been made on the current tops. The lane trial's edit names loads by the
   release layout's net names. The flow places no metal fill. The trial changes' sign-off runs of release
   1.4 ran in the working build, not in a release clone.
 - Sign-off's check of the drawing runs the kit's deck on sampled windows of each die, not on the whole
-  GDS. The default draw and two more (seeds 1 and 2) together checked 45 to 47% of each lane's windows and
-  about 37% of each top's (the top's pin strip nearly whole, the lanes' area under it sparsely), with no
-  marker; the rest of each die has not been checked by the deck.
+  GDS. On the lanes the default draw and two more (seeds 1 and 2, release 1.6) together checked 45 to 47%
+  of each lane's windows with no marker. The tops laid out in release 1.7 were checked by the default draw
+  alone (308 of 1,536 windows each, no marker); the second draws of release 1.6 (about 37% of each top)
+  were made on release 1.6's tops and have not been made on these. The rest of each die has not been
+  checked by the deck.
 - `make draws` fails: the project's placement of a sampled window (`scripts/draws.py windows`, by the
   window that holds most of the cut's vias) could not place one window in each of three lanes' seed-2
   draws, where a column of cells at the window's edge holds more vias than the window. The record places
@@ -128,11 +131,14 @@ Each is listed with its reason; the run records give the detail.
   its tail would take the machine's 4 GB reserve.
 - Under backpressure the range revision stalls a little more often than the base.
 - Mutant survivors without a test that kills them are listed with their reasons in the run records
-  Release sign-off and Release 1.6; most reasons are argued rather than proved. Seed 7 left new survivors
+  Release sign-off and Release 1.6; most reasons are argued rather than proved. The seed-7 draw was made on
+  release 1.6's RTL; on the top's new RTL only the default draw has run (passed in the run of record).
+  Seed 7 left new survivors
   that no unlocked file can test: a key bit that only range frames read (base lane), the scan clock in the
   clock mux (a bench run in scan mode needs an entry in the locked design description), bit 27 of the
   middle-beat counter (a group of 2^27 beats), and lane 4's key-slot shift pushed past the key, which is
   listed without analysis.
-- The draws beside the run of record delayed it: draws that had started before the sign-off's runs
-  queued held their reservations to their end (a polite draw yields only before it starts), and the run
-  took 4 h 14 min against 3 h 37 min alone.
+- The reset case with `rst_n` falling between edges runs only in the own reset check, on the RTL: the
+  bench's reset run is in a locked file and could not take it, so sign-off's gate-level runs do not drop
+  `rst_n` in mid-cycle, and resets during a release, from a random start and after scan shift have no
+  test of the project's.
